@@ -23,6 +23,21 @@ help:
 	@echo "make signoff      every level from a clean checkout to GDS, then sign-off"
 
 # ------------------------------------------------------------------------------
+# Content signatures
+# ------------------------------------------------------------------------------
+
+# A stage depends on the signature of its inputs, which is rewritten only when
+# a file's content or a setting changes, so a touched file reruns nothing.
+define content_sign
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "changed: $(notdir $@)"; fi
+endef
+
+.PHONY: content-force
+content-force:
+
+# ------------------------------------------------------------------------------
 # Flow stages of each level
 # ------------------------------------------------------------------------------
 
@@ -47,6 +62,13 @@ bench-parts:
 
 ci:
 	scripts/ci.sh
+
+# ------------------------------------------------------------------------------
+# Sign-off of both levels
+# ------------------------------------------------------------------------------
+
+signoff:
+	scripts/signoff.sh
 
 clean:
 	rm -rf $(BUILD)/*

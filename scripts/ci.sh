@@ -15,8 +15,8 @@ mkdir -p "$out"
 
 # Each job is a name and a command; its log goes to build/ci/NAME.log.
 declare -A jobs
-jobs[part_function]="signoff run signoff/lnb_part.toml -j 4 --only lock,design,bench,mutants --out $out/signoff_part"
-jobs[top_function]="signoff run signoff/lnb_top.toml -j 4 --only lock,design,bench,mutants --out $out/signoff_top"
+jobs[part_function]="signoff run signoff/lnb_part.toml -j 4 --only lock,design,bench,coverage,mutants --out $out/signoff_part"
+jobs[top_function]="signoff run signoff/lnb_top.toml -j 4 --only lock,design,bench,coverage,mutants --out $out/signoff_top"
 jobs[part_flow]="make part-place && signoff run signoff/lnb_part.toml -j 2 --early build/lnb_part/3_place.odb --out $out/early_part && make part-floorplan-check"
 jobs[top_early]="make top-synth && signoff run signoff/lnb_top.toml -j 2 --early build/lnb_top/1_synth.v --out $out/early_top"
 

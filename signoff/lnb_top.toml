@@ -85,6 +85,31 @@ gds  = "build/lnb_part/final.gds"
 lib  = { slow = "build/lnb_part/abstract/lnb_part_ss.lib", typical = "build/lnb_part/abstract/lnb_part_tt.lib", fast = "build/lnb_part/abstract/lnb_part_ff.lib" }
 
 # ------------------------------------------------------------------------------
+# Clock and reset crossings
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_bridge.ack", "u_bridge.req"]
+reason = "four-phase handshake of the register bridge, two flops in each direction"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "core reset, asserted asynchronously and released through u_rst_sync (clk) and u_bridge.u_core_rst_sync (hclk)"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_bridge.held_index", "u_bridge.held_write", "u_bridge.held_wdata"]
+reason = "held in hclk for the whole handshake and loaded in clk only on the synchronized request's first cycle"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.resp_error", "u_regs.resp_rdata"]
+reason = "stable from the register access until the next request; the AHB side reads them only with the synchronized acknowledge"
+
+# ------------------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------------------
 

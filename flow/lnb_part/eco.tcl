@@ -1,5 +1,5 @@
 # ==============================================================================
-# eco.tcl : lnb_part hold repair on the routed partition
+# eco.tcl : lnb_part hold, slew and load repair on the routed partition
 # ==============================================================================
 
 source [file join [file dirname [info script]] load.tcl]
@@ -9,6 +9,7 @@ set result   [file join $build 5_3_eco.odb]
 set spef     [file join $build 5_2_route.spef]
 set target   5.0
 set margin   10.0
+set slew_margin 10
 
 # ------------------------------------------------------------------------------
 # Extraction
@@ -36,14 +37,21 @@ foreach corner {ss ff} {
 }
 part_timing_report [file join $reports 5_3_eco_before.txt] "routed, extracted, before the hold ECO"
 
+# The placed estimate of the scan enable's long nets was up to 50 ps under
+# their extracted slew, so slew and load are judged here too.
+proc eco_electrical {} {
+  return [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+
 file delete [file join $reports 5_3_eco_drc.rpt]
 set hold [worst_slack -min]
-if {$hold >= $target} {
-  puts [format "eco: hold %.1f ps, at least %.1f ps, nothing to repair" $hold $target]
+lassign [eco_electrical] slews caps
+puts [format "eco: hold %.1f ps, %d slew and %d load violations" $hold $slews $caps]
+if {$hold >= $target && $slews == 0 && $caps == 0} {
+  puts [format "eco: hold at least %.1f ps, nothing to repair" $target]
   file copy -force $routed $result
   exit
 }
-puts [format "eco: hold %.1f ps, repairing to %.1f ps" $hold $margin]
 
 # ------------------------------------------------------------------------------
 # Hold buffers
@@ -59,8 +67,12 @@ foreach inst [$block getInsts] {
 # touched nets are routed again anyway.
 set_global_routing_layer_adjustment $part_min_layer-$part_max_layer 0.25
 global_route -start_incremental
-repair_design
-repair_timing -hold -hold_margin $margin
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+if {$hold < $target} {
+  repair_timing -hold -hold_margin $margin
+}
+lassign [eco_electrical] slews caps
+puts [format "eco: after repair, hold %.1f ps, %d slew and %d load violations" [worst_slack -min] $slews $caps]
 
 # Only new and resized cells move in legalization, the clock tree included.
 set unchanged {}

@@ -19,23 +19,9 @@ PART_ENV = PART_BUILD=$(abspath $(PART_BUILD)) CELLS_TCL=$(abspath $(CELLS_BUILD
 part_run = mkdir -p $(PART_LOGS) && $(PART_ENV) $(3) $(PART_TIME) openroad -no_init -no_splash -exit -threads $(or $(4),$(PART_THREADS)) $(1) 2>&1 | tee $(PART_LOGS)/$(2).log
 
 .PHONY: cells cells-test part-synth part-floorplan part-pdn part-scan part-place part-timing \
-        part-cells part-floorplan-check part-floorplan-check-test part-abstract part-ci part-force \
+        part-cells part-floorplan-check part-floorplan-check-test part-abstract part-ci content-force \
         part-cts part-repair part-grt part-route part-fill part-final part-gds part-views \
         part-picture part-final-cells part-final-check part-layout part-eco part-corners
-
-# ------------------------------------------------------------------------------
-# Content signatures
-# ------------------------------------------------------------------------------
-
-# A stage depends on the signature of its inputs, which is rewritten only when
-# a file's content or a setting changes, so a touched file reruns nothing.
-define part_sign
-	@mkdir -p $(dir $@)
-	@{ sha256sum $(1); echo '$(2)'; } > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "changed: $(notdir $@)"; fi
-endef
-
-part-force:
 
 # ------------------------------------------------------------------------------
 # Approved cells
@@ -45,8 +31,8 @@ CELLS_KIT := $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*) \
              $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_*.lef) \
              $(wildcard $(PDK_ROOT)/asap7/netlist/*.cdl)
 
-$(CELLS_BUILD)/kit.sig: part-force
-	$(call part_sign,scripts/cells/cell_list.py $(CELLS_KIT))
+$(CELLS_BUILD)/kit.sig: content-force
+	$(call content_sign,scripts/cells/cell_list.py $(CELLS_KIT))
 
 $(CELLS_BUILD)/approved.txt: $(CELLS_BUILD)/kit.sig
 	python3 scripts/cells/cell_list.py derive --out $(CELLS_BUILD)
@@ -76,8 +62,8 @@ PART_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 PART_ORFS_RESULTS = $(PART_BUILD)/orfs/results/asap7/lnb_part/base
 
 # Synthesis takes only the clock period from the constraints.
-$(PART_BUILD)/synth.sig: part-force | $(CELLS_BUILD)/approved.txt
-	$(call part_sign,$(PART_DESIGN) $(PART_RTL) flow/lnb_part/config.mk constraints/lnb_part_func.sdc $(CELLS_BUILD)/dont_use.txt,$(PART_SYNTH_EXTRA) $(PART_THREADS))
+$(PART_BUILD)/synth.sig: content-force | $(CELLS_BUILD)/approved.txt
+	$(call content_sign,$(PART_DESIGN) $(PART_RTL) flow/lnb_part/config.mk constraints/lnb_part_func.sdc $(CELLS_BUILD)/dont_use.txt,$(PART_SYNTH_EXTRA) $(PART_THREADS))
 
 $(PART_BUILD)/1_synth.v: $(PART_BUILD)/synth.sig
 	mkdir -p $(PART_LOGS) $(PART_REPORTS)
@@ -94,26 +80,26 @@ part-synth: $(PART_BUILD)/1_synth.v
 
 PART_COMMON = flow/common/kit.tcl $(CELLS_BUILD)/cells.tcl
 
-$(PART_BUILD)/floorplan.sig: part-force | $(PART_BUILD)/1_synth.v
-	$(call part_sign,$(PART_BUILD)/1_synth.v flow/lnb_part/floorplan.tcl flow/lnb_part/outline.tcl flow/lnb_part/pins.tcl $(PART_COMMON) constraints/lnb_part_func.sdc constraints/lnb_part_ports.sdc)
+$(PART_BUILD)/floorplan.sig: content-force | $(PART_BUILD)/1_synth.v
+	$(call content_sign,$(PART_BUILD)/1_synth.v flow/lnb_part/floorplan.tcl flow/lnb_part/outline.tcl flow/lnb_part/pins.tcl $(PART_COMMON) constraints/lnb_part_func.sdc constraints/lnb_part_ports.sdc)
 
 $(PART_BUILD)/2_1_floorplan.odb: $(PART_BUILD)/floorplan.sig
 	$(call part_run,flow/lnb_part/floorplan.tcl,floorplan)
 
-$(PART_BUILD)/pdn.sig: part-force | $(PART_BUILD)/2_1_floorplan.odb
-	$(call part_sign,$(PART_BUILD)/2_1_floorplan.odb flow/lnb_part/pdn.tcl flow/lnb_part/outline.tcl $(PART_COMMON))
+$(PART_BUILD)/pdn.sig: content-force | $(PART_BUILD)/2_1_floorplan.odb
+	$(call content_sign,$(PART_BUILD)/2_1_floorplan.odb flow/lnb_part/pdn.tcl flow/lnb_part/outline.tcl $(PART_COMMON))
 
 $(PART_BUILD)/2_2_pdn.odb: $(PART_BUILD)/pdn.sig
 	$(call part_run,flow/lnb_part/pdn.tcl,pdn)
 
-$(PART_BUILD)/scan.sig: part-force | $(PART_BUILD)/2_2_pdn.odb
-	$(call part_sign,$(PART_BUILD)/2_2_pdn.odb flow/lnb_part/scan.tcl flow/common/scan.tcl $(PART_COMMON))
+$(PART_BUILD)/scan.sig: content-force | $(PART_BUILD)/2_2_pdn.odb
+	$(call content_sign,$(PART_BUILD)/2_2_pdn.odb flow/lnb_part/scan.tcl flow/common/scan.tcl $(PART_COMMON))
 
 $(PART_BUILD)/2_3_scan.odb: $(PART_BUILD)/scan.sig
 	$(call part_run,flow/lnb_part/scan.tcl,scan)
 
-$(PART_BUILD)/place.sig: part-force | $(PART_BUILD)/2_3_scan.odb
-	$(call part_sign,$(PART_BUILD)/2_3_scan.odb flow/lnb_part/place.tcl flow/common/scan.tcl $(PART_COMMON) constraints/lnb_part_func.sdc constraints/lnb_part_ports.sdc)
+$(PART_BUILD)/place.sig: content-force | $(PART_BUILD)/2_3_scan.odb
+	$(call content_sign,$(PART_BUILD)/2_3_scan.odb flow/lnb_part/place.tcl flow/common/scan.tcl $(PART_COMMON) constraints/lnb_part_func.sdc constraints/lnb_part_ports.sdc)
 
 # A constraint that matches nothing is only a warning in the tool, so the log
 # is searched for it.
@@ -164,8 +150,8 @@ PART_STAGES = cts:3_place:4_1_cts repair:4_1_cts:4_2_repair grt:4_2_repair:5_1_g
 # One signature and one database a stage, each from the database before it.
 # A failed stage leaves no database behind.
 define part_stage
-$$(PART_BUILD)/$(1).sig: part-force | $$(PART_BUILD)/$(2).odb
-	$$(call part_sign,$$(PART_BUILD)/$(2).odb flow/lnb_part/$(1).tcl $$(PART_LATE),$$(PART_LATE_THREADS))
+$$(PART_BUILD)/$(1).sig: content-force | $$(PART_BUILD)/$(2).odb
+	$$(call content_sign,$$(PART_BUILD)/$(2).odb flow/lnb_part/$(1).tcl $$(PART_LATE),$$(PART_LATE_THREADS))
 
 $$(PART_BUILD)/$(3).odb: $$(PART_BUILD)/$(1).sig
 	$$(call part_run,flow/lnb_part/$(1).tcl,$(1),,$$(PART_LATE_THREADS)) || { rm -f $$@; exit 1; }
@@ -181,8 +167,8 @@ $(foreach stage,$(PART_STAGES),$(eval $(call part_stage,$(word 1,$(subst :, ,$(s
 
 PART_ABSTRACT := $(PART_BUILD)/abstract
 
-$(PART_BUILD)/final.sig: part-force | $(PART_BUILD)/6_1_fill.odb
-	$(call part_sign,$(PART_BUILD)/6_1_fill.odb flow/lnb_part/final.tcl $(PART_LATE),$(PART_LATE_THREADS))
+$(PART_BUILD)/final.sig: content-force | $(PART_BUILD)/6_1_fill.odb
+	$(call content_sign,$(PART_BUILD)/6_1_fill.odb flow/lnb_part/final.tcl $(PART_LATE),$(PART_LATE_THREADS))
 
 $(PART_BUILD)/final.odb: $(PART_BUILD)/final.sig
 	$(call part_run,flow/lnb_part/final.tcl,final,,$(PART_LATE_THREADS)) || { rm -f $@; exit 1; }

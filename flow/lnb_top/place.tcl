@@ -102,6 +102,7 @@ stitch_chain [expr {$first_port + 2}]   [chain_order $fabric_flops]
 # Three levels of buffers, each serving the loads of one square of the die:
 # 20 um for the flops, then 100 um and 300 um, at most 20 loads a
 # buffer so that fanout repair adds no chains. Repair then sizes them.
+# A buffer and its net must not share a name, which Verilog forbids.
 proc buffer_by_area {net size cell} {
     set squares {}
     foreach pin [get_pins -of_objects $net] {
@@ -130,7 +131,7 @@ proc buffer_by_area {net size cell} {
         insert_buffer -net [get_full_name $net] -buffer_cell $cell \
             -load_pins [lmap member $members {lindex $member 0}] \
             -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-            -buffer_name $name -net_name $name
+            -buffer_name ${name}_buf -net_name $name
         incr count
     }
     return $count

@@ -68,12 +68,16 @@ TOP_ORFS_MAKE = taskset -c $(TOP_CPUS) $(MAKE) --no-print-directory -C $(FLOW_HO
 	TOP_ROOT=$(CURDIR) TOP_RTL="$(abspath $(TOP_RTL))" NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS="$(TOP_DONT_USE)"
 
-.PHONY: top-synth top-floorplan top-pins top-pdn top-scan top-place top-cts top-grt top-route top-final \
-        top-gds top-timing top-cuts top-picture top-clean
+.PHONY: top-synth top-floorplan top-pins top-pdn top-scan top-place top-cts top-grt top-route top-eco top-final \
+        top-gds top-timing top-cuts top-picture top-routed-picture \
+        top-final-cells top-final-check top-clean
 
 top-synth: $(TOP_BUILD)/1_synth.v
 
-$(TOP_BUILD)/1_synth.v: $(TOP_RTL) $(TOP_FLOW)/config.mk constraints/lnb_top.sdc $(CELLS_MK)
+$(TOP_BUILD)/synth.sig: content-force
+	$(call content_sign,design.json $(TOP_RTL) $(TOP_FLOW)/config.mk constraints/lnb_top.sdc $(CELLS_MK))
+
+$(TOP_BUILD)/1_synth.v: $(TOP_BUILD)/synth.sig
 	mkdir -p $(TOP_BUILD)
 	rm -f $(TOP_RESULTS)/1_*
 	$(TOP_ORFS_MAKE) $(abspath $(TOP_RESULTS))/1_2_yosys.v
@@ -89,9 +93,15 @@ TOP_CPUS    ?= 0-$(shell echo $$(( $(NUM_CORES) - 1 )))
 TOP_TIME     = /usr/bin/time -f 'elapsed %e s, peak memory %M kB'
 TOP_COMMON   = $(TOP_FLOW)/common.tcl flow/common/kit.tcl $(CELLS_TCL) $(PART_LEF) $(PART_LIB_SLOW) $(PART_LIB_FAST)
 
+# One signature and one database a stage. A failed stage leaves no database.
 define top_stage
-$(TOP_BUILD)/$(1).odb: $(2) $(TOP_FLOW)/$(3).tcl $(TOP_COMMON)
-	TOP_THREADS=$(NUM_CORES) $(TOP_TIME) $(TOP_OPENROAD) -log $(TOP_BUILD)/$(1).log $(TOP_FLOW)/$(3).tcl
+$(TOP_BUILD)/$(1).sig: content-force | $(2) $(TOP_COMMON)
+	$$(call content_sign,$(2) $(TOP_FLOW)/$(3).tcl $(TOP_COMMON),$(NUM_CORES))
+
+$(TOP_BUILD)/$(1).odb: $(TOP_BUILD)/$(1).sig
+	TOP_THREADS=$(NUM_CORES) $(TOP_TIME) $(TOP_OPENROAD) -log $(TOP_BUILD)/$(1).log $(TOP_FLOW)/$(3).tcl \
+	  || { rm -f $$@; exit 1; }
+	@test -f $$@ && ! grep -q '^\[ERROR' $(TOP_BUILD)/$(1).log || { rm -f $$@; echo "$(1) failed"; exit 1; }
 endef
 
 $(eval $(call top_stage,2_1_floorplan,$(TOP_BUILD)/1_synth.v $(PART_OUTLINE) constraints/lnb_top.sdc,floorplan))
@@ -102,7 +112,8 @@ $(eval $(call top_stage,3_place,$(TOP_BUILD)/2_4_scan.odb flow/common/scan.tcl,p
 $(eval $(call top_stage,4_cts,$(TOP_BUILD)/3_place.odb,cts))
 $(eval $(call top_stage,5_1_grt,$(TOP_BUILD)/4_cts.odb,global_route))
 $(eval $(call top_stage,5_2_route,$(TOP_BUILD)/5_1_grt.odb,detail_route))
-$(eval $(call top_stage,6_final,$(TOP_BUILD)/5_2_route.odb,final))
+$(eval $(call top_stage,5_3_eco,$(TOP_BUILD)/5_2_route.odb,eco))
+$(eval $(call top_stage,6_final,$(TOP_BUILD)/5_3_eco.odb,final))
 
 top-floorplan: $(TOP_BUILD)/2_1_floorplan.odb
 top-pins:      $(TOP_BUILD)/2_2_pins.odb
@@ -112,6 +123,7 @@ top-place:     $(TOP_BUILD)/3_place.odb
 top-cts:       $(TOP_BUILD)/4_cts.odb
 top-grt:       $(TOP_BUILD)/5_1_grt.odb
 top-route:     $(TOP_BUILD)/5_2_route.odb
+top-eco:       $(TOP_BUILD)/5_3_eco.odb
 top-final:     $(TOP_BUILD)/6_final.odb
 
 # ------------------------------------------------------------------------------
@@ -164,6 +176,26 @@ $(TOP_BUILD)/placed.png: $(TOP_BUILD)/3_place.def $(TOP_BUILD)/klayout.lyt flow/
 	@test $$(stat -c %s $@) -lt 204800 || { echo "$@ is over 200 KB"; exit 1; }
 
 top-picture: $(TOP_BUILD)/placed.png
+
+# The routed picture shows the top's cells and wires over the partitions' outlines.
+$(TOP_BUILD)/routed.png: $(TOP_BUILD)/final.gds $(TOP_BUILD)/klayout.lyt flow/common/picture.py
+	$(TOP_PICTURE) -rd layout=$< -rd image=$@ -rd width=900 \
+	  -rd layers="11 20 30 40 50 60 70" -r flow/common/picture.py
+	@test $$(stat -c %s $@) -lt 204800 || { echo "$@ is over 200 KB"; exit 1; }
+
+top-routed-picture: $(TOP_BUILD)/routed.png
+
+# ------------------------------------------------------------------------------
+# Reports on the routed top
+# ------------------------------------------------------------------------------
+
+top-final-cells: $(TOP_BUILD)/6_final.odb
+	$(PYTHON) scripts/cells/cell_list.py report --level lnb_top --design $(TOP_BUILD)/final.odb \
+	  --approved build/cells/approved.txt --block lnb_part --out build/cells/lnb_top.final.txt
+
+top-final-check: $(TOP_BUILD)/6_final.odb
+	CHECK_ODB=$(TOP_BUILD)/final.odb openroad -no_init -no_splash -exit \
+	  scripts/checks/floorplan_check_top.tcl 2>&1 | tee $(TOP_BUILD)/final_floorplan_check.txt
 
 top-clean:
 	rm -rf $(TOP_BUILD)
