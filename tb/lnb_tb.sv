@@ -23,6 +23,8 @@ module lnb_tb;
   localparam int          MIN_PARTS        = 6;
   localparam int          FIGURE_ROWS      = 8;
   localparam int          SWEEP_ROWS       = 28;
+  localparam int          HAZARD_ROWS      = 6;
+  localparam int          HAZARD_BURSTS    = 40;
   localparam logic [31:0] ID_VALUE         = 32'h4C4E_4200;
 
   // Register map
@@ -1317,16 +1319,22 @@ module lnb_tb;
     $finish;
   endtask
 
-  // Steady-state cycles per row over the last rows of a sustained run
-  function automatic void print_figure(string name);
-    int count = row_end_cycle.size();
+  // Steady-state cycles per row over the last rows of a sustained run. A
+  // row of N columns may take one cycle for each of its slots.
+  function automatic void print_figure(string name, int cols);
+    int     count = row_end_cycle.size();
+    int     slots = (cols + parts - 1) / parts;
+    int     figure;
     longint span;
     if (count < FIGURE_ROWS + 1) begin
       fail($sformatf("only %0d rows for the figure", count));
       return;
     end
-    span = row_end_cycle[count-1] - row_end_cycle[count-1-FIGURE_ROWS];
-    $display("FIGURE %s %0d", name, (span + FIGURE_ROWS - 1) / FIGURE_ROWS);
+    span   = row_end_cycle[count-1] - row_end_cycle[count-1-FIGURE_ROWS];
+    figure = int'((span + FIGURE_ROWS - 1) / FIGURE_ROWS);
+    $display("FIGURE %s %0d", name, figure);
+    if (figure > slots)
+      fail($sformatf("%0d cycles a row of %0d columns, more than its %0d slots", figure, cols, slots));
   endfunction
 
   // ----------------------------------------------------------------------------
@@ -1344,7 +1352,7 @@ module lnb_tb;
     $display("FIGURE workload_start_ns %0d", longint'($realtime));
     wait_rows_done();
     $display("FIGURE workload_end_ns %0d", longint'($realtime));
-    print_figure("row_cycles");
+    print_figure("row_cycles", max_cols);
     drain_step();
 
     // a row offered from the moment rst_n ends waits for the clear pass
@@ -1361,8 +1369,9 @@ module lnb_tb;
     set_traffic(0, 0, 0, 0);
     queue_rows(20, MIN_COLS, DATA_NORMAL);
     wait_rows_done();
-    print_figure("short_row_cycles");
+    print_figure("short_row_cycles", MIN_COLS);
     row_count_sweep();
+    hazard_hold();
     drain_step();
   endtask
 
@@ -1390,6 +1399,23 @@ module lnb_tb;
         @(posedge clk);
     end
     dx_hold_last = 1'b0;
+    wait_rows_done();
+  endtask
+
+  // Short rows queued behind dx_ready held low, then let out a few beats at
+  // a time, so that the row buffer hazard holds the third row back and
+  // releases it word by word
+  task automatic hazard_hold();
+    dx_hold_low = 1'b1;
+    queue_rows(HAZARD_ROWS, MIN_COLS, DATA_NORMAL);
+    wait_in_stalled(60);
+    for (int i = 0; i < HAZARD_BURSTS; i++) begin
+      dx_hold_low = 1'b0;
+      wait_clk(rand_range(1, 12));
+      dx_hold_low = 1'b1;
+      wait_clk(rand_range(10, 40));
+    end
+    dx_hold_low = 1'b0;
     wait_rows_done();
   endtask
 
@@ -2048,6 +2074,23 @@ module lnb_tb;
         column = rand_range(0, (cols - 1 - p) / parts) * parts + p;
       while (model.gamma[column][14:7] == 8'h00 || model.gamma[column][14:7] == 8'hFF);
       row.dy[column] = {1'(p % 2), 8'hFF, 7'h00};
+      plans.push_back(row);
+    end
+    wait_rows_done();
+    drain_step();
+
+    // one infinite xn per row in each partition: x * rstd overflows in one
+    // column only. Its g is kept below 1.0, where g * xn would stay finite
+    // if xn were taken for a large finite value.
+    for (int p = 0; p < parts; p++) begin
+      row      = row_plan::make(cols, DATA_NORMAL, parts);
+      row.mean = 32'h0000_0000;
+      row.rstd = 32'h3FC0_0000;
+      do
+        column = rand_range(0, (cols - 1 - p) / parts) * parts + p;
+      while (model.gamma[column][14:7] == 8'h00 || model.gamma[column][14:7] > 8'd130);
+      row.x[column]  = {1'(p % 2), 15'h7F7F};
+      row.dy[column] = row_plan::rand_bf16(118, 122);
       plans.push_back(row);
     end
     wait_rows_done();

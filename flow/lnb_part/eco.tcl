@@ -96,17 +96,57 @@ global_connect
 # ------------------------------------------------------------------------------
 
 # Every net on a new, resized or moved cell loses its wires and is routed
-# again.
-set touched {}
+# again, and so does every net on the cells beside it. An untouched
+# neighbour's pin otherwise kept its old wires and could be left without
+# an access point (DRT-1231 on a scan input, after 17 minutes).
+set changed {}
+set buckets {}
+set bucket_size [ord::microns_to_dbu 2.0]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isFiller] || [[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  for {set x [expr {[$box xMin] / $bucket_size}]} {$x <= [$box xMax] / $bucket_size} {incr x} {
+    dict lappend buckets "$x,[expr {[$box yMin] / $bucket_size}]" $inst
+  }
   set name [$inst getName]
   if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+  lappend changed $inst
+}
+
+set touched {}
+foreach inst $changed {
+  set box [$inst getBBox]
+  set neighbours {}
+  for {set x [expr {[$box xMin] / $bucket_size - 1}]} {$x <= [$box xMax] / $bucket_size + 1} {incr x} {
+    for {set y [expr {[$box yMin] / $bucket_size - 1}]} {$y <= [$box yMin] / $bucket_size + 1} {incr y} {
+      if {[dict exists $buckets "$x,$y"]} {
+        lappend neighbours {*}[dict get $buckets "$x,$y"]
+      }
+    }
+  }
+  foreach neighbour [lsort -unique $neighbours] {
+    foreach iterm [$neighbour getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
       dict set touched [$net getName] $net
     }
+  }
+}
+puts "eco: [llength $changed] cells changed"
+
+# Scan inputs lost their access points in the first ECO, so every scan
+# connection is routed again too.
+foreach inst [$block getInsts] {
+  set iterm [$inst findITerm SI]
+  if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+    dict set touched [[$iterm getNet] getName] [$iterm getNet]
   }
 }
 foreach net [dict values $touched] {
@@ -120,10 +160,28 @@ puts "eco: [dict size $touched] nets to reroute"
 global_route -end_incremental -allow_congestion \
   -congestion_report_file [file join $reports 5_3_eco_congestion.rpt]
 
-detailed_route \
-  -output_drc [file join $reports 5_3_eco_drc.rpt] \
-  -droute_end_iter 64 \
-  -verbose 1
+# A pin whose own old wire blocks every access point stops the router
+# (DRT-1231, seen on scan inputs beside untouched cells). Its instance's
+# nets lose their wires and the route starts again.
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {
+    detailed_route \
+      -output_drc [file join $reports 5_3_eco_drc.rpt] \
+      -droute_end_iter 64 \
+      -verbose 1
+  } message]} break
+  if {$attempt >= 3 || ![regexp {Pin (\S+)/\S+ does not have access point} $message -> blocked]} {
+    error $message
+  }
+  set blocked [string map {\\ {}} $blocked]
+  puts "eco: route attempt $attempt stopped at $blocked, its nets are routed again"
+  foreach iterm [[$block findInst $blocked] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
 if {![design_is_routed]} {
   error "nets left unrouted"
 }

@@ -3,10 +3,12 @@
 # run_bench.sh : build and run the top-level testbench with Verilator
 # ==============================================================================
 #
-# Usage: scripts/sim/run_bench.sh [--parts N] [--model] [--init random] [--jobs N] [RUN ...]
+# Usage: scripts/sim/run_bench.sh [--parts N] [--model] [--init random] [--seed N] [--jobs N] [RUN ...]
 #   --parts N      build a copy of the bench whose dut has NUM_PARTS = N
 #   --model        run only the hand-computed checks of the reference model
 #   --init random  start every run from random flop and memory contents
+#   --seed N       start state seed of every run with --init random, by
+#                  default a new one per run, printed with its verdict
 #   RUN            plusargs of one run as one string ("+test=random +seed=3"),
 #                  by default every entry of bench.plusargs in design.json
 set -uo pipefail
@@ -15,6 +17,7 @@ cd "$(dirname "$0")/../.."
 parts=""
 model_only=0
 init=zero
+init_seed=""
 jobs=2
 runs=()
 while [ $# -gt 0 ]; do
@@ -23,6 +26,7 @@ while [ $# -gt 0 ]; do
         --model) model_only=1; shift ;;
         --jobs)  jobs="$2"; shift 2 ;;
         --init)  init="$2"; shift 2 ;;
+        --seed)  init_seed="$2"; shift 2 ;;
         *)       runs+=("$1"); shift ;;
     esac
 done
@@ -94,9 +98,12 @@ for run in "${runs[@]}"; do
     name=$(echo "$run" | sed -e 's/^+//' -e 's/ +/,/g')
     log="$out/$name.log"
     begin_ns=$(date +%s%N)
+    start_note=""
     # shellcheck disable=SC2086
     if [ "$init" = random ]; then
-        start_state=(+verilator+rand+reset+2 +verilator+seed+$((RANDOM + 1)))
+        start_seed=${init_seed:-$((RANDOM + 1))}
+        start_state=(+verilator+rand+reset+2 +verilator+seed+$start_seed)
+        start_note="init seed $start_seed "
     else
         start_state=(+verilator+rand+reset+0)
     fi
@@ -113,7 +120,7 @@ for run in "${runs[@]}"; do
         failed=$((failed + 1))
         verdict=FAIL
     fi
-    figure=$(grep -h "^FIGURE" "$log" | tr '\n' ' ')
+    figure=$start_note$(grep -h "^FIGURE" "$log" | tr '\n' ' ')
     printf '%-4s %-28s %6d.%03d s  %s\n' "$verdict" "$name" $((ms / 1000)) $((ms % 1000)) "$figure"
     [ "$verdict" = PASS ] || grep -e "BENCH FAIL" -e "%Error" "$log" | head -n 8 | sed 's/^/       /'
 done
