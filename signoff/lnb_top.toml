@@ -5,6 +5,9 @@
 include = "signoff/lnb_top.limits.toml"
 design  = "design.json"
 
+# Six partitions' worth of RTL in gate-level simulation and the proofs
+patience = 3
+
 [files]
 synth = "build/lnb_top/1_synth.v"
 odb   = "build/lnb_top/final.odb"
@@ -83,6 +86,15 @@ name = "lnb_part"
 lef  = "build/lnb_part/abstract/lnb_part.lef"
 gds  = "build/lnb_part/final.gds"
 lib  = { slow = "build/lnb_part/abstract/lnb_part_ss.lib", typical = "build/lnb_part/abstract/lnb_part_tt.lib", fast = "build/lnb_part/abstract/lnb_part_ff.lib" }
+
+# ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
+reason = "AHB-Lite burst, protection and sequential attributes; the register slave takes NONSEQ and SEQ alike, BUSY as IDLE, and answers every access the same way"
 
 # ------------------------------------------------------------------------------
 # Clock and reset crossings

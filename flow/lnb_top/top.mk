@@ -130,6 +130,9 @@ top-final:     $(TOP_BUILD)/6_final.odb
 # GDS
 # ------------------------------------------------------------------------------
 
+# The SRAM macros inside the partition's GDS have no layout in the kit and
+# stay empty cells, as at the partition.
+
 TOP_KIT_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
                $(foreach flavour,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
 TOP_KIT_GDS  = $(foreach flavour,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
@@ -142,12 +145,12 @@ $(TOP_BUILD)/klayout.lyt: $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt $(PART_
 	  --lef-files $(TOP_KIT_LEFS) $(PART_LEF) --reference-dir $(TOP_BUILD)
 
 $(TOP_BUILD)/final.gds: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/klayout.lyt $(PART_GDS)
-	$(TOP_TIME) klayout -zz \
+	GDS_ALLOW_EMPTY='fake(ram|ram7|regfile)_.*' $(TOP_TIME) klayout -zz \
 	  -rd design_name=lnb_top -rd in_def=$(TOP_BUILD)/6_final.def \
 	  -rd in_files="$(TOP_KIT_GDS) $(PART_GDS)" -rd seal_file="" -rd layer_map="" \
-	  -rd out_file=$@.part -rd tech_file=$(TOP_BUILD)/klayout.lyt \
+	  -rd out_file=$(TOP_BUILD)/final.partial.gds -rd tech_file=$(TOP_BUILD)/klayout.lyt \
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(TOP_BUILD)/gds.log
-	mv $@.part $@
+	mv $(TOP_BUILD)/final.partial.gds $@
 
 top-gds: $(TOP_BUILD)/final.gds
 

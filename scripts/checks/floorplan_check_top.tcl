@@ -342,8 +342,11 @@ foreach net [$block getNets] {
     }
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
-    foreach shape [$wire getShapes] {
-        if {[shape_level $shape] > [routing_level $max_layer]} { incr high }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+        set layer [$decoder getLayer]
+        if {$layer ne "NULL" && [$layer getRoutingLevel] > [routing_level $max_layer]} { incr high }
     }
 }
 if {$high} {
