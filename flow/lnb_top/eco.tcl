@@ -59,6 +59,25 @@ global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -skip_last_gasp -setup_margin 5
 repair_timing -hold -hold_margin 8 -max_buffer_percent 10
+
+# Repair sizes new repeaters on a straight estimate, but a net that crosses
+# a partition is routed over or around it. Such BUFx2 repeaters drove 120 um
+# hops at up to 1.4 ns of slew in the first pass, so every buffer whose net
+# spans more than 50 um gets the strongest buffer.
+set strong [[ord::get_db] findMaster BUFx16f_ASAP7_75t_R]
+set upsized 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^BUFx([0-9]+)f?_} [[[$driver getInst] getMaster] getName] -> drive]} continue
+    if {$drive >= 12} continue
+    set box [$net getTermBBox]
+    if {[ord::dbu_to_microns [expr {[$box dx] + [$box dy]}]] > 50.0} {
+        [$driver getInst] swapMaster $strong
+        incr upsized
+    }
+}
+puts "eco: $upsized long-net buffers upsized"
 eco_summary after
 
 # Only new and resized cells move in legalization.
