@@ -656,16 +656,16 @@ section 12, and the width to 3,362 sites (181.548 um) to keep the area. The
 core stands two rows inside the outline and is 180.468 by 117.720 um, or
 21,245 um2. The placement of part-place-1 filled it to 50.2%.
 
-The south strip height comes from a cut count. The widest vertical cut through
-the strip is crossed by 805 horizontal wires, counted on a trial placement of
-the top at six partitions: the south row's inputs and outputs, the sum and
-drain buses and the broadcasts to all partitions. It is an estimate until the
-top's global route. M2, M4 and M6 give about 62.4 horizontal tracks per um
-of height. A quarter of them is given to these wires, and the rest is left
-to the strip's own cells and the supply stacks, which needs
-805 / (62.4 x 0.25) = 51.6 um, rounded up to whole rows. The middle channel
-sorts the north row's input bits. There are at most 3 x 48 = 144 such wires
-against about 187 tracks at the same share over 12 um.
+The south strip height comes from a cut count. The widest vertical cut
+through the strip was crossed by 644 horizontal wires in the first routed top
+(top-route-1): the south row's inputs and outputs, the sum and drain buses and
+the broadcasts to all partitions. M2, M4 and M6 give about 62.4 horizontal
+tracks per um of height. A quarter of them is given to these wires, and the
+rest is left to the strip's own cells and the supply stacks, which needs
+644 / (62.4 x 0.25) = 41.3 um, rounded up to an even number of rows. The
+middle channel sorts the north row's input bits. There are at most
+3 x 48 = 144 such wires against about 187 tracks at the same share over
+12 um.
 
 The die follows from these figures, as the following table shows. At least
 one strap pitch of margin is kept on the north and east edges, and the west
@@ -676,21 +676,20 @@ which is common to the sites and the M5 tracks, so the column pitch is
 ======================================================  =====================
 Item                                                    Size
 ======================================================  =====================
-South strip, 192 rows                                   51.84 um
+South strip, 154 rows                                   41.58 um
 Partition array, 3 x 181.548 + 2 x 11.988 wide          568.62 um
 Partition array, 2 x 118.80 + 12.00 high                249.60 um
-Height, 51.84 + 249.60 + 5.232, in whole rows           306.72 um
-Width, 2:1                                              613.44 um
-West band, 613.44 - 568.62 - 5.232, on the 0.432 grid   39.312 um
-South row origin                                        y = 51.84 um
-North row origin                                        y = 182.64 um
-Column k origin                                         x = 39.312 + 193.536 k um
+Height, 41.58 + 249.60 + 5.232, in whole rows           296.46 um
+Width, 2:1                                              592.92 um
+West band, 592.92 - 568.62 - 5.232, on the 0.432 grid   19.008 um
+South row origin                                        y = 41.58 um
+North row origin                                        y = 172.38 um
+Column k origin                                         x = 19.008 + 193.536 k um
 ======================================================  =====================
 
-The die is therefore about 613 by 307 um (estimate). The 649 south signal
-pins spread under the partition array on M5 at a pitch of 0.864 um. The
-outline is confirmed from the routed partition's utilization and the top's
-global route.
+An earlier estimate of 805 wires from a trial placement gave a strip of
+51.84 um and a die of 613.44 by 306.72 um. The routed count replaced it.
+The south signal pins spread under the partition array on M5.
 
 The first synthesis (synth-1) gave 49,035 cells per partition against an
 estimate of 26,000, and the first placement (part-place-1) 48,479 cells and
@@ -729,3 +728,30 @@ die are derived again by the rules of sections 11 and 15. Port widths, the
 slot throughput and the latency bounds do not change. The 512-column row
 takes 86 cycles at P = 6, so its goal of 64 cycles (section 5) is met only
 at P = 8.
+
+--------------------------
+17. RTL freeze
+--------------------------
+
+The RTL is frozen from the first full pass of both levels, in which the
+partition and the top were routed, streamed to GDS and run through sign-off
+in both modes (runs/signoff-1.rst). Later RTL changes need a reason from a
+report, a review finding or a failing test, and each is recorded with that
+reason in the run table.
+
+The outlines that the frozen RTL is built to are given in the following
+table. The partition outline comes from 53% utilization of the routed
+partition, and the die from the partition outline, the channel widths and
+the strip and band of section 15.
+
+==============================================  ===============================
+Item                                            Value
+==============================================  ===============================
+Partition outline                               181.548 x 118.800 um
+Partition core                                  180.468 x 117.720 um, 21,245 um2
+Routed partition utilization (part-route-2)     52.7%, 11,205 of 21,245 um2
+Channels between columns and between rows       11.988 um and 12.000 um
+South strip and west band                       41.58 um and 19.008 um
+Die outline                                     592.92 x 296.46 um
+==============================================  ===============================
+

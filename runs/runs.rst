@@ -94,5 +94,25 @@ A dash means the stage was not reached.
      - 0
      - 0
      - \-
+   * - part-route-2
+     - lnb_part
+     - e8b72dc
+     - slew ECO, fill, GDS, views, whole sign-off (PASS)
+     - +17.5
+     - 0
+     - +10.7 (FF)
+     - 0
+     - 0
+     - 6,838
+   * - top-route-2
+     - lnb_top
+     - 6312ac7
+     - GDS, whole sign-off (FAIL)
+     - -456
+     - -66,790
+     - -58 (FF)
+     - 0
+     - 6,536 (V6 spacing)
+     - 5,829
 
 Records of the runs are in the files beside this table.

@@ -10,33 +10,38 @@ later. FP32 gamma and beta gradient partials are kept over a step and
 drained at its end. It is hardened as two levels: the partition lnb_part
 (six copies) and the top lnb_top.
 
-![Routed partition lnb_part, M1 to M6 (run part-route-1)](runs/part-route-1.png)
+![Routed top lnb_top with six partitions (run TOP_RUN)](runs/TOP_RUN.png)
 
-The routed partition (run part-route-1): row buffers in the north corners,
-partial memories along the north edge, signal pins along the south edge.
+The routed top (run TOP_RUN): six partitions in two rows of three, the
+stream pipeline in the south strip, AHB-Lite, resets and clock entry in the
+west band.
 
-## Targets and results
+## Status
 
-The status is not signed off: no run of `signoff run` has ended in SIGNOFF
-PASS at either level yet, and the misses below stand in signoff/pending.
-Figures name the run that made them (runs/).
+The RTL is frozen (doc/spec.rst, section 17). The partition is signed off:
+`signoff run signoff/lnb_part.toml` ends in SIGNOFF PASS in both modes
+(runs/signoff-1.rst). The top is routed, streamed to GDS and run through
+every check, and it is not signed off: its misses stand in signoff/pending
+with their figures.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS (partition) | 943 ps | +16.4 ps slack, routed and extracted | part-route-1 |
-| Core clock, setup at SS (top) | 943 ps | -758 ps slack routed (-65 ps on functional paths at placement) | top-route-1 |
-| Hold at FF (partition, top) | 0 ps | +10.4 ps (+17.4 ps in shift), -191 ps | part-route-1, top-route-1 |
-| Off-list instances | 0 | 0 (routed partition) | part-route-1 |
-| SLVT share, without fill, decap and taps | at most 28% | 6.5% (routed partition) | part-route-1 |
-| Clock-pin slew at TT (partition) | at most 60 ps | 54.6 ps | part-route-1 |
-| Partition utilization | 53% | 52.7% routed | part-route-1 |
-| Channels between partitions | at most 12 um | 11.988 um and 12.0 um | top-route-1 |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 27 checks | signoff-1 |
+| Sign-off, top | SIGNOFF PASS | TOP_VERDICT | TOP_SIGNOFF |
+| Setup at SS, partition | 0 ps | +17.5 ps | signoff-1 |
+| Hold at FF, partition | 0 ps | +10.7 ps | signoff-1 |
+| Setup at SS, top | 0 ps | TOP_SETUP | TOP_SIGNOFF |
+| Hold at FF, top | 0 ps | TOP_HOLD | TOP_SIGNOFF |
+| Clock-pin slew at TT | at most 60 ps | 54.4 ps (partition), TOP_SLEW (top) | signoff-1, TOP_SIGNOFF |
+| Off-list instances | 0 | 0 at both levels | signoff-1, TOP_RUN |
+| SLVT share, without fill, decap and taps | at most 28% | 6.2% (partition), TOP_SLVT (top) | part-route-2, TOP_RUN |
+| Partition utilization | 53% | 52.7% routed | part-route-2 |
+| Channels between partitions | at most 12 um | 11.988 um and 12.0 um | TOP_RUN |
+| Static IR drop | 1.5% | 0.95% (partition), TOP_IR (top) | signoff-1, TOP_SIGNOFF |
 | Cycles per row of 512 columns per partition | at most 512 | 512 | bench, workload run |
 | Cycles per 512-column row | at most 64 | 86 at 6 partitions (open) | bench, short run |
-| Mutants caught | 26 of 30, 14 of 20 | top 28 of 30 and 19 of 20, partition 27 of 30 and 15 of 20 | mutants-1 |
-| Coverage of lines and branches | 90% | 99.1% and 98.2% | bench, coverage run |
-| Static IR drop per level | 1.5% | 0.95% in the partition; top not run | part-route-1 |
-| Sign-off at both levels | SIGNOFF PASS | not reached | - |
+| Mutants caught | 26 of 30, 14 of 20 | partition 28 of 30 and 15 of 20, top 28 of 30 and 20 of 20 | mutants-2 |
+| Coverage of lines and branches | 90% | 100% and 100% (partition), 99.6% and 99.7% (top) | signoff-1 |
 
 The partition count is 6, the count nearest the planned chip size at the
 measured partition size (runs/synth-1.rst): 42 SRAM macros, rows of 512 to
@@ -44,28 +49,31 @@ measured partition size (runs/synth-1.rst): 42 SRAM macros, rows of 512 to
 
 ## Open items
 
-- The top is not closed: after its clock tree, setup at SS misses by
-  103.9 ps on functional paths (top-place-2), and the routed top of
-  top-route-1 was built on estimated partition views.
-- The partition fails sign-off only on scan-enable pin slew (up to 370 ps
-  against 320 ps), which stands in signoff/pending.
+TOP_OPEN
+
 - A 512-column row takes 86 cycles at 6 partitions against the goal of
   64, which holds only at 8 partitions (signoff/pending).
-- Not run yet: a whole `signoff run` at either level (gate-level
-  simulation, equivalence, crossings, power and drop at the top), flat
-  timing across the levels, and the project's scan shift and four-state
-  checks on the routed netlists.
-- Mutation survivors still waiting for better tests are listed in
-  runs/mutants-1.rst, among them two terms of the distributor's row
-  buffer hazard check.
+- `make signoff` rebuilds both levels from a clean checkout and runs both
+  sign-off runs and the project's checks. In this pass its steps were run
+  one by one on the build tree (runs/signoff-1.rst and later records), not
+  as one run from an empty build folder.
+- The top's tree builder gives registers a spread of about 200 ps (5th to
+  95th percentile at SS), which costs about 11,000 hold buffers and the
+  port-register skew (runs/top-route-2.rst).
+- Mutation survivors without a port-visible effect are listed in
+  runs/mutants-2.rst, with the reason for each.
 - The bench run from a random start (`scripts/sim/run_bench.sh --init
-  random`) fails one to three of its twelve runs on assertions that fire
-  in the first cycles, before the reset has reached every unit. Sign-off
-  runs start from zeros and are not affected.
-- In a smoke test at 7 partitions, a drain that ran at eight columns in
-  nine cycles (an 8-entry drain FIFO, since grown to 9) was followed by
-  wrong B and C constants in the next step's rows. The cause is not
-  found; the full-rate drain does not show it.
+  random --seed N`) fails all twelve runs for about 3 seeds in 40, because
+  the assertions' reset guard can be set by a flop that starts low before
+  the reset has reached it. The fix lies in the frozen RTL files and waits
+  for the next RTL change (runs/drain-stress-1.rst).
+- The cause of an old drain failure at 8/9 rate with an 8-entry FIFO is not
+  known; 480 drain stress runs at 6, 7 and 8 partitions pass on the present
+  RTL (runs/drain-stress-1.rst).
+- The hold, slew and reroute steps of the partition's and the top's ECO
+  stages repeat about 15 lines between flow/lnb_part/eco.tcl and
+  flow/lnb_top/eco.tcl. They move to a shared file with the next partition
+  run, since any change to the partition's stage script reruns it.
 
 ## Layout of the repository
 
@@ -76,20 +84,19 @@ measured partition size (runs/synth-1.rst): 42 SRAM macros, rows of 512 to
 | tb/ | self-checking top-level testbench and its reference model |
 | constraints/ | SDC by level and mode, pin-order constraint |
 | flow/ | synthesis settings and the flow stages of each level |
-| scripts/ | cell-list script, simulation runner and the project's own checks |
+| scripts/ | cell-list script, simulation runner, sign-off driver and the project's own checks |
 | signoff/ | sign-off configurations, locked limits and the pending list |
-| doc/ | specification, interface, design review |
-| runs/ | run table and run records |
-| tests/ | unit tests, test inputs (cases) |
+| doc/ | specification, interface, design review, integration |
+| runs/ | run table, run records, sign-off figures (signoff.csv) and layout pictures |
+| tests/ | unit tests and test inputs (cases) |
 
 ## Tools
 
 The project needs the installed tools of the machine: Yosys with
 read_slang, OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout,
-OpenROAD-flow-scripts with its ASAP7 platform, Python 3 with NumPy, and
-the sign-off command `signoff`, which is the project's sign-off. Only a
-run of `signoff run` that ends in SIGNOFF PASS at both levels signs the
-design off.
+OpenROAD-flow-scripts with its ASAP7 platform, Python 3 with NumPy, jq,
+and the sign-off command `signoff`, which is the project's sign-off. Only a
+run of `signoff run` that ends in SIGNOFF PASS signs a level off.
 
 ## Use
 
@@ -97,16 +104,20 @@ The test command, run on every landing:
 
     make ci
 
-It runs `signoff run --only lock,design,bench` at both levels, the
-partition flow through global placement with its checks, `signoff run
---early` on both levels and the floorplan check. Other targets:
+It runs `signoff run --only lock,design,bench,coverage,mutants` at both
+levels, the partition flow through global placement with `signoff run
+--early` and the floorplan check, and the top's synthesis with `signoff
+run --early`. Other targets:
 
 | Target | Does |
 |---|---|
 | make bench | the testbench on the RTL, every run |
 | make bench-parts | the testbench at 7 and 8 partitions |
-| make part-place | lnb_part through global placement |
-| make top-place | lnb_top through global placement |
+| make part-layout | lnb_part to GDS, views, pictures, cell list and floorplan check |
+| make top-gds | lnb_top to GDS (needs the partition's views and GDS) |
+| make signoff | both levels to GDS, both sign-off runs with --record, then the project's checks |
 | make checks | the project's own checks (scan shift, four-state, flat timing, clock slew) |
+| make checks-bad | each own check on a bad input, which must fail |
 
+Each flow stage reruns only when the content of its inputs changes.
 Build outputs go to build/, which may be a link to a cache folder.
