@@ -735,7 +735,7 @@ at P = 8.
 
 The RTL is frozen from the first full pass of both levels, in which the
 partition and the top were routed, streamed to GDS and run through sign-off
-in both modes (runs/signoff-1.rst). Later RTL changes need a reason from a
+in both modes (run signoff-1). Later RTL changes need a reason from a
 report, a review finding or a failing test, and each is recorded with that
 reason in the run table.
 

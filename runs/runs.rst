@@ -114,5 +114,18 @@ A dash means the stage was not reached.
      - 0
      - 6,536 (V6 spacing)
      - 5,829
+   * - top-route-3
+     - lnb_top
+     - cfdfe8d, with the stage changes of its record
+     - GDS, partial sign-off (no deck, no RTL comparison)
+     - -3,048
+     - -244,600
+     - -105 (FF)
+     - 0
+     - not run
+     - \-
 
-Records of the runs are in the files beside this table.
+Records of the runs are in the files beside this table. The sign-off runs
+of both levels are recorded in signoff-1.rst, the project's own checks in
+checks-1.rst, the mutation draws in mutants-1.rst and mutants-2.rst, and
+the drain and random-start study in drain-stress-1.rst.

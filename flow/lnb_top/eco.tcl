@@ -56,28 +56,11 @@ foreach inst [$block getInsts] {
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 global_route -start_incremental
+
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -skip_last_gasp -setup_margin 5
 repair_timing -hold -hold_margin 8 -max_buffer_percent 10
 
-# Repair sizes new repeaters on a straight estimate, but a net that crosses
-# a partition is routed over or around it. Such BUFx2 repeaters drove 120 um
-# hops at up to 1.4 ns of slew in the first pass, so every buffer whose net
-# spans more than 50 um gets the strongest buffer.
-set strong [[ord::get_db] findMaster BUFx16f_ASAP7_75t_R]
-set upsized 0
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "SIGNAL"} continue
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![regexp {^BUFx([0-9]+)f?_} [[[$driver getInst] getMaster] getName] -> drive]} continue
-    if {$drive >= 12} continue
-    set box [$net getTermBBox]
-    if {[ord::dbu_to_microns [expr {[$box dx] + [$box dy]}]] > 50.0} {
-        [$driver getInst] swapMaster $strong
-        incr upsized
-    }
-}
-puts "eco: $upsized long-net buffers upsized"
 eco_summary after
 
 # Only new and resized cells move in legalization.
@@ -98,7 +81,7 @@ check_placement -verbose
 global_connect
 
 # ------------------------------------------------------------------------------
-# Reroute the touched nets
+# Reroute
 # ------------------------------------------------------------------------------
 
 set touched {}
@@ -121,6 +104,16 @@ foreach net [dict values $touched] {
 puts "eco: [dict size $touched] nets to reroute"
 global_route -end_incremental -allow_congestion \
     -congestion_report_file $build_dir/5_3_eco_congestion.rpt
+
+# An incremental detailed route stopped twice with DRT-1231, on a scan input
+# and on a data pin of untouched cells, each time after 25 minutes. Every
+# wire is routed again instead, along the global route's guides, which
+# takes less time than the incremental attempts did.
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
 
 set_thread_count $::env(TOP_THREADS)
 detailed_route -output_drc $build_dir/5_3_eco_drc.rpt -droute_end_iter 30 -verbose 1

@@ -37,7 +37,9 @@ add_pdn_connect -grid top -layers {M1 M2}
 # M5 straps take the rails up to M8 wherever the top has rows
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 2.7
 add_pdn_connect -grid top -layers {M2 M5}
-add_pdn_connect -grid top -layers {M5 M8}
+# The stacked vias between M5 and M8 need the wider cut pitch on V6, as in
+# the partition's own M6 to M7 connection, or the deck's V6 spacing fails.
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078
 
 # M8 straps lie exactly over the partitions' M6 straps, with their width,
 # spacing and pitch. The row pitch is a whole number of strap pitches, so the

@@ -59,6 +59,11 @@ if {[info exists ::env(FLAT_BLOCK)] && $::env(FLAT_BLOCK) ne ""} {
 # Constraints
 # ------------------------------------------------------------------------------
 
+# The clock trees are built, so the port budgets count from the mean clock
+# arrival at the registers, as in sign-off. Without this the ports were
+# timed against ideal clocks and every port path read the whole insertion
+# delay as a miss.
+set ::clock_tree_built 1
 foreach sdc [flat_files FLAT_SDC] {
   read_sdc $sdc
 }

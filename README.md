@@ -10,66 +10,78 @@ later. FP32 gamma and beta gradient partials are kept over a step and
 drained at its end. It is hardened as two levels: the partition lnb_part
 (six copies) and the top lnb_top.
 
-![Routed top lnb_top with six partitions (run TOP_RUN)](runs/TOP_RUN.png)
+![Routed top lnb_top with six partitions (run top-route-3)](runs/top-route-3.png)
 
-The routed top (run TOP_RUN): six partitions in two rows of three, the
+The routed top (run top-route-3): six partitions in two rows of three, the
 stream pipeline in the south strip, AHB-Lite, resets and clock entry in the
 west band.
 
 ## Status
 
-The RTL is frozen (doc/spec.rst, section 17). The partition is signed off:
+The RTL is frozen (Specification, section 17). The partition is signed off:
 `signoff run signoff/lnb_part.toml` ends in SIGNOFF PASS in both modes
-(runs/signoff-1.rst). The top is routed, streamed to GDS and run through
+(run signoff-1). The top is routed, streamed to GDS and run through
 every check, and it is not signed off: its misses stand in signoff/pending
 with their figures.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 27 checks | signoff-1 |
-| Sign-off, top | SIGNOFF PASS | TOP_VERDICT | TOP_SIGNOFF |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 21 checks pass; slack, electrical, clocks, ir and drc fail (pending) | signoff-1 |
 | Setup at SS, partition | 0 ps | +17.5 ps | signoff-1 |
 | Hold at FF, partition | 0 ps | +10.7 ps | signoff-1 |
-| Setup at SS, top | 0 ps | TOP_SETUP | TOP_SIGNOFF |
-| Hold at FF, top | 0 ps | TOP_HOLD | TOP_SIGNOFF |
-| Clock-pin slew at TT | at most 60 ps | 54.4 ps (partition), TOP_SLEW (top) | signoff-1, TOP_SIGNOFF |
-| Off-list instances | 0 | 0 at both levels | signoff-1, TOP_RUN |
-| SLVT share, without fill, decap and taps | at most 28% | 6.2% (partition), TOP_SLVT (top) | part-route-2, TOP_RUN |
+| Setup at SS, top | 0 ps | -456 ps (670 endpoints); flat timing -445 ps | signoff-1, checks-1 |
+| Hold at FF, top | 0 ps | -58 ps (178 endpoints); flat timing -58 ps | signoff-1, checks-1 |
+| Clock-pin slew at TT | at most 60 ps | 54.4 ps (partition), 104 ps at one top pin | signoff-1 |
+| Off-list instances | 0 | 0 at both levels | part-route-2, top-route-2 |
+| SLVT share, without fill, decap and taps | at most 28% | 6.2% (partition), 0.89% (top) | part-route-2, top-route-2 |
 | Partition utilization | 53% | 52.7% routed | part-route-2 |
-| Channels between partitions | at most 12 um | 11.988 um and 12.0 um | TOP_RUN |
-| Static IR drop | 1.5% | 0.95% (partition), TOP_IR (top) | signoff-1, TOP_SIGNOFF |
+| Channels between partitions | at most 12 um | 11.988 um and 12.0 um | top-route-2 |
+| Static IR drop | 1.5% | 0.95% (partition), 1.556% (top, open) | signoff-1 |
 | Cycles per row of 512 columns per partition | at most 512 | 512 | bench, workload run |
 | Cycles per 512-column row | at most 64 | 86 at 6 partitions (open) | bench, short run |
 | Mutants caught | 26 of 30, 14 of 20 | partition 28 of 30 and 15 of 20, top 28 of 30 and 20 of 20 | mutants-2 |
 | Coverage of lines and branches | 90% | 100% and 100% (partition), 99.6% and 99.7% (top) | signoff-1 |
 
 The partition count is 6, the count nearest the planned chip size at the
-measured partition size (runs/synth-1.rst): 42 SRAM macros, rows of 512 to
+measured partition size (run synth-1): 42 SRAM macros, rows of 512 to
 3,072 columns.
 
 ## Open items
 
-TOP_OPEN
-
+- The top fails sign-off (run signoff-1): setup -456 ps at SS and
+  hold -58 ps at FF, 292 pins over the slew limit, port-register skew of
+  144 ps against 47 ps, IR drop 1.556% against 1.5% and 6,536 V6 spacing
+  markers. Each stands in signoff/pending with its figure. The slew and the
+  worst setup paths come from ECO repeaters that drive hops across a
+  partition; two ways of upsizing them made timing worse
+  (runs top-route-2 and top-route-3). The via pitch is widened in
+  the flow but not yet judged by the deck, and the committed top ECO (the
+  first pass's repairs with a whole reroute) has not been run end to end.
+- The project's flat timing check fails with the top (setup -445 ps, hold
+  -58 ps, run checks-1), and its four-state check on the routed
+  netlists reads every control output unknown within about 1 us, most
+  likely from unwritten memory data through gate-level muxes; the RTL run
+  passes. Not investigated further.
 - A 512-column row takes 86 cycles at 6 partitions against the goal of
   64, which holds only at 8 partitions (signoff/pending).
 - `make signoff` rebuilds both levels from a clean checkout and runs both
   sign-off runs and the project's checks. In this pass its steps were run
-  one by one on the build tree (runs/signoff-1.rst and later records), not
+  one by one on the build tree (run signoff-1 and later records), not
   as one run from an empty build folder.
 - The top's tree builder gives registers a spread of about 200 ps (5th to
   95th percentile at SS), which costs about 11,000 hold buffers and the
-  port-register skew (runs/top-route-2.rst).
+  port-register skew (run top-route-2).
 - Mutation survivors without a port-visible effect are listed in
-  runs/mutants-2.rst, with the reason for each.
+  run mutants-2, with the reason for each.
 - The bench run from a random start (`scripts/sim/run_bench.sh --init
   random --seed N`) fails all twelve runs for about 3 seeds in 40, because
   the assertions' reset guard can be set by a flop that starts low before
   the reset has reached it. The fix lies in the frozen RTL files and waits
-  for the next RTL change (runs/drain-stress-1.rst).
+  for the next RTL change (run drain-stress-1).
 - The cause of an old drain failure at 8/9 rate with an 8-entry FIFO is not
   known; 480 drain stress runs at 6, 7 and 8 partitions pass on the present
-  RTL (runs/drain-stress-1.rst).
+  RTL (run drain-stress-1).
 - The hold, slew and reroute steps of the partition's and the top's ECO
   stages repeat about 15 lines between flow/lnb_part/eco.tcl and
   flow/lnb_top/eco.tcl. They move to a shared file with the next partition
