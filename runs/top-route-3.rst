@@ -74,7 +74,17 @@ placement, lvs, power and corners, and failed worse than signoff-1::
 
 The upsized buffers' inputs overloaded the gates that drive them, and the
 second repair did not take the load back off them. The upsizing is
-therefore dropped again. The flow keeps the widened via pitch, whose deck
-result is not yet known, and the whole reroute after the ECO, with the
-first pass's repairs. That combination has not been run end to end.
+therefore dropped again. The flow keeps the widened via pitch and the
+whole reroute after the ECO, with the first pass's repairs.
+
+3. Committed flow
+-----------------
+
+That combination was run on the same routed database: the ECO's estimate
+after repair was -47.0 ps of setup at SS and -138.3 ps of hold at FF, with
+34 slew violations left, 16,319 nets were repaired or moved, and the whole
+reroute ended with no violations (23 minutes for the stage). The database
+was filled and streamed to GDS (78% utilization). It has not been run
+through sign-off, so the deck's verdict on the via pitch and its timing
+are not known.
 

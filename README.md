@@ -55,9 +55,12 @@ measured partition size (run synth-1): 42 SRAM macros, rows of 512 to
   markers. Each stands in signoff/pending with its figure. The slew and the
   worst setup paths come from ECO repeaters that drive hops across a
   partition; two ways of upsizing them made timing worse
-  (runs top-route-2 and top-route-3). The via pitch is widened in
-  the flow but not yet judged by the deck, and the committed top ECO (the
-  first pass's repairs with a whole reroute) has not been run end to end.
+  (runs top-route-2 and top-route-3). The committed top flow (widened
+  via pitch, the first pass's ECO repairs with a whole reroute) was run
+  from the floorplan to GDS with the final partition views and routed with
+  no violations, but it has not been run through sign-off, so the deck's
+  verdict on the via pitch and the timing of that database are not known
+  (run top-route-3).
 - The project's flat timing check fails with the top (setup -445 ps, hold
   -58 ps, run checks-1), and its four-state check on the routed
   netlists reads every control output unknown within about 1 us, most
