@@ -34,3 +34,12 @@ name           = "clk"
 modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+
+# 181.548 x 118.800 um, sized for 53% utilization at the routed stage
+[[goal]]
+figure = "die_area_um2"
+max    = 21568

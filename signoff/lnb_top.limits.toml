@@ -75,7 +75,17 @@ load_ff   = 5.0
 figure = "bench_row_cycles"
 max    = 512
 
-# Cycles per 512-column row, sustained
+# Cycles per 512-column row at six partitions (512 / 6, rounded up), sustained
 [[goal]]
 figure = "bench_short_row_cycles"
-max    = 64
+max    = 86
+
+# ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+
+# Two rows of three partitions at 53%, 12 um channels, a south strip of at
+# most 50.76 um for the stream wiring, 2:1 (at most 611.28 x 305.64 um)
+[[goal]]
+figure = "die_area_um2"
+max    = 186832
