@@ -211,16 +211,20 @@ module lnb_rowbuf (
     end
   end
 
-  // The checks wait for a first reset, so a random start state is not
-  // reported. The flag feeds nothing else and is dropped in synthesis, and
-  // its start value exists only for simulation.
+  // The checks start after four reset cycles in a row. The reset
+  // synchronizers ahead of this point are shorter, so their random start
+  // state cannot pass for a reset. The counter feeds nothing else and is
+  // dropped in synthesis, and its start value exists only for simulation.
   /* verilator lint_off PROCASSINIT */
-  logic reset_seen = 1'b0;
+  logic [2:0] reset_cycles = 3'd0;
   /* verilator lint_on PROCASSINIT */
+  logic       reset_seen;
+
+  assign reset_seen = reset_cycles == 3'd4;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      reset_seen <= 1'b1;
+    if (!reset_seen) begin
+      reset_cycles <= rst_n ? 3'd0 : reset_cycles + 3'd1;
     end
   end
 
