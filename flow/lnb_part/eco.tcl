@@ -3,6 +3,7 @@
 # ==============================================================================
 
 source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] .. common eco.tcl]
 
 set routed   [file join $build 5_2_route.odb]
 set result   [file join $build 5_3_eco.odb]
@@ -57,11 +58,8 @@ if {$hold >= $target && $slews == 0 && $caps == 0} {
 # Hold buffers
 # ------------------------------------------------------------------------------
 
-set block [ord::get_db_block]
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
+set block  [ord::get_db_block]
+set before [eco_snapshot $block]
 
 # Slew and load are repaired too, on the extracted parasitics, since the
 # touched nets are routed again anyway.
@@ -74,22 +72,7 @@ if {$hold < $target} {
 lassign [eco_electrical] slews caps
 puts [format "eco: after repair, hold %.1f ps, %d slew and %d load violations" [worst_slack -min] $slews $caps]
 
-# Only new and resized cells move in legalization, the clock tree included.
-set unchanged {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-    lappend unchanged [list $inst [$inst getPlacementStatus]]
-    $inst setPlacementStatus LOCKED
-  }
-}
-detailed_placement
-foreach entry $unchanged {
-  lassign $entry inst status
-  $inst setPlacementStatus $status
-}
-check_placement -verbose
-global_connect
+eco_legalize $block $before
 
 # ------------------------------------------------------------------------------
 # Reroute the touched nets
@@ -99,7 +82,7 @@ global_connect
 # again, and so does every net on the cells beside it. An untouched
 # neighbour's pin otherwise kept its old wires and could be left without
 # an access point (DRT-1231 on a scan input, after 17 minutes).
-set changed {}
+set changed [eco_changed $block $before]
 set buckets {}
 set bucket_size [ord::microns_to_dbu 2.0]
 foreach inst [$block getInsts] {
@@ -108,9 +91,6 @@ foreach inst [$block getInsts] {
   for {set x [expr {[$box xMin] / $bucket_size}]} {$x <= [$box xMax] / $bucket_size} {incr x} {
     dict lappend buckets "$x,[expr {[$box yMin] / $bucket_size}]" $inst
   }
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
-  lappend changed $inst
 }
 
 set touched {}
