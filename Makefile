@@ -21,6 +21,7 @@ help:
 	@echo "make top-place    lnb_top through global placement"
 	@echo "make ci           the checks that run on every landing"
 	@echo "make signoff      every level from a clean checkout to GDS, then sign-off"
+	@echo "make handoff      views of both levels and a manifest in build/handoff"
 
 # ------------------------------------------------------------------------------
 # Content signatures
@@ -43,6 +44,7 @@ content-force:
 
 include flow/lnb_part/part.mk
 include flow/lnb_top/top.mk
+include flow/lnb_top/views.mk
 include scripts/checks/checks.mk
 
 # ------------------------------------------------------------------------------

@@ -12,50 +12,168 @@ Harpalyke-LNB integration notes
 
 Harpalyke-LNB is the fused residual-add and LayerNorm backward unit of one
 compute cluster, built on ASAP7 for a core clock of 1.06 GHz. It is
-hardened in two levels. The partition lnb_part is placed six times in the top
-lnb_top (NUM_PARTS = 6), so rows of 512 to 3,072 columns are accepted. The
-die is about 613 by 307 um, and the top carries 42 SRAM macros inside its
-partitions. The arithmetic and floorplan are given in Harpalyke-LNB
-specification, and the ports and registers in Harpalyke-LNB interface.
+hardened in two levels. The partition lnb_part is placed six times in the
+top lnb_top (NUM_PARTS = 6), so rows of 512 to 3,072 columns are accepted,
+and the unit carries 42 SRAM macros inside its partitions. The arithmetic and
+floorplan are given in Harpalyke-LNB specification, and the ports and
+registers in Harpalyke-LNB interface.
 
------------
-2. Views
------------
+The outlines are final since the RTL freeze (Harpalyke-LNB specification,
+section 17). The unit's outline is given in the following table.
 
-The views handed over are listed in the following table. Each is written
-under build/ by the make target given, from a clean checkout.
+=========================  =====================
+Item                       Size
+=========================  =====================
+Die of lnb_top             592.92 x 296.46 um
+Partition lnb_part         181.548 x 118.800 um
+Partitions                 two rows of three, R0
+=========================  =====================
 
-==================  ===========================================  =====================
-View                File                                         Target
-==================  ===========================================  =====================
-Top layout          build/lnb_top/final.gds                      make top-gds
-Top netlist         build/lnb_top/final.v                        make top-final
-Top parasitics      build/lnb_top/final.spef                     make top-final
-Top SDC, func       constraints/lnb_top_func.sdc                 (source)
-Top SDC, shift      constraints/lnb_top_shift.sdc                (source)
-Partition layout    build/lnb_part/final.gds                     make part-gds
-Partition abstract  build/lnb_part/abstract/lnb_part.lef         make part-abstract
-Partition timing    build/lnb_part/abstract/lnb_part_ss.lib,     make part-abstract
-                    lnb_part_tt.lib, lnb_part_ff.lib
-Partition netlist   build/lnb_part/abstract/lnb_part.v           make part-views
-Partition SPEF      build/lnb_part/abstract/lnb_part_ss.spef,    make part-final
-                    lnb_part_tt.spef, lnb_part_ff.spef
-Partition SDC       build/lnb_part/abstract/lnb_part.sdc         make part-views
-Approved cells      build/cells/approved.txt                     make cells
-Cell report         build/cells/lnb_part.final.txt               make part-final-cells
-==================  ===========================================  =====================
+-------------------
+2. Hand-off views
+-------------------
 
-The mode files of the top set the periods and the case analysis, then read
-the common constraint file of the top. The SRAM macros have no layout in the
-kit and stay empty cells in the GDS. The kit has one set of extraction
-rules, so the three SPEF corners hold the same values.
+The views of both levels are collected by ``make handoff`` into one folder,
+build/handoff/. From a clean checkout the target builds both levels first.
+The folder holds the files in the following table, and none of them is
+committed.
 
----------------------
-3. Clocks and resets
----------------------
+==========================================  ============================================
+File                                        Content
+==========================================  ============================================
+lnb_top.gds, lnb_part.gds                   layout, SRAM macros as empty cells
+lnb_top.lef, lnb_part.lef                   LEF abstract with pins and supply pins
+lnb_top_ss.lib, _tt.lib, _ff.lib            timing view of the top at each corner
+lnb_part_ss.lib, _tt.lib, _ff.lib           timing view of the partition at each corner
+lnb_top.v                                   routed netlist of the top, fill and taps included
+lnb_part.v                                  routed netlist of the partition, without fill,
+                                            taps and decap
+lnb_top.spef                                parasitics of the top, partitions excluded
+lnb_part_ss.spef, _tt.spef, _ff.spef        parasitics of the partition
+constraints/                                SDC of both levels by mode (section 4)
+cell_list.py                                approved cell list script
+lnb_top_cells.txt, lnb_part_cells.txt       the script's report on each routed level
+lnb_top_views_check.txt                     the top's timing views read back (section 3)
+lnb_part_views_check.txt                    the partition's timing views read back
+manifest.txt                                commit, tree state, runs and sha256 sums
+==========================================  ============================================
+
+The manifest names the git commit of the build, states whether the working
+tree differed from it and lists the changed files. It names the runs of the
+run table whose source is that commit, or the runs given as HANDOFF_RUNS, and
+gives the sha256 of every file in the form that ``sha256sum -c`` reads. The
+folder is written aside and replaced whole, so a failed run leaves the
+previous hand-off as it was.
+
+The top's abstract and timing views are written by ``make top-views`` into
+build/lnb_top/abstract/, the partition's by ``make part-abstract`` into
+build/lnb_part/abstract/. When HANDOFF_BUILD names a copy of the build
+folder with the same layout, ``make top-views`` and ``make handoff`` read
+that copy instead, so the views can be written while a level is being
+rebuilt.
+
+The kit has one set of extraction rules, so the three partition SPEF corners
+hold the same values and the top's single SPEF serves every corner.
+
+-----------------
+3. Timing views
+-----------------
+
+Each level's Liberty is written by write_timing_model from the routed and
+extracted database, at the corners in the following table.
+
+======  ======  ===========  ===============================
+Corner  Supply  Temperature  Used for
+======  ======  ===========  ===============================
+SS      0.63 V  100 C        setup, and hold with FF
+TT      0.70 V  25 C         clock slew
+FF      0.77 V  0 C          hold
+======  ======  ===========  ===============================
+
+Every corner is written in an OpenROAD session of its own. With several
+corners loaded, every view would take the slow clock-to-output and the fast
+view would hide hold misses.
+
+The views are written from the flow's constraint set, at the functional
+periods with scan_en and test_mode free, so they hold the arcs of the
+functional ports and of the test ports alike. The top's views take
+constraints/lnb_top_views.sdc, which reads the common file of the top
+without its driving cells, and the partition's take its functional file in
+the same way. The chip's own cells drive the ports, and write_timing_model
+would count the clock port's driving cell into every arc. A view holds no
+mode of its own. The same arcs serve func and shift, and the chip's
+constraints set the periods and hold scan_en and test_mode.
+
+The top's views hold the arcs in the following table.
+
+======================  ===================================================
+Arc                     Ports
+======================  ===================================================
+setup and hold          every input against clk or hclk, test enables
+                        against both
+clock-to-output         every output against clk or hclk
+combinational           rst_n to in_ready, stat_ready, dx_valid and
+                        drain_valid
+setup only              rst_n, whose hold is not checked
+clock tree path         clk and hclk, minimum and maximum insertion delay
+======================  ===================================================
+
+ahb_hburst, ahb_hprot and ahb_htrans[0] are not read by the design and have
+no arc. VDD and VSS appear in the views as pins without arcs.
+
+The clock-to-output arcs include the insertion delay of each clock. The chip
+must time the views with propagated clocks, because with ideal clocks
+OpenSTA takes the clock tree path off every clock-to-output arc.
+
+``make handoff`` reads every view of both levels into OpenSTA, with a
+wrapper netlist that connects only the clocks. It fails unless the three
+corners have the same arcs and the clock-to-output of every output falls
+from SS to TT to FF. The arc counts and the worst clock-to-output of each
+clock are written to the check files of section 2, and ``make
+top-views-check`` runs the same check on the top's views alone.
+
+--------------------------
+4. Constraints and modes
+--------------------------
+
+The SDC files of each level and mode are listed in the following table.
+Each mode file sets the periods and the case analysis and then reads the
+level's common file, by the path constraints/NAME, so the files are read
+with the hand-off folder as working folder.
+
+========  =====  ============================  ==========================
+Level     Mode   File                          Reads
+========  =====  ============================  ==========================
+lnb_top   func   lnb_top_func.sdc              lnb_top.sdc
+lnb_top   shift  lnb_top_shift.sdc             lnb_top.sdc
+lnb_part  func   lnb_part_func.sdc             lnb_part_ports.sdc
+lnb_part  shift  lnb_part_shift.sdc            lnb_part_ports.sdc
+========  =====  ============================  ==========================
+
+The common files source /opt/signoff/sdc.tcl, the port-budget helper of the
+project's sign-off installation, and take the clock reference of every port
+budget from its procedure at_mean_arrival. Once the clock tree is built
+(clock_tree_built set to 1 before the SDC is read), it returns ``-clock
+NAME -reference_pin PIN`` for the register clock pin nearest the mean clock
+arrival, so that each budget counts from the point where the registers are
+clocked. Before the tree it returns ``-clock NAME``.
+
+An integrator without that installation must replace the source line with
+a definition of at_mean_arrival. The procedure takes a clock name and
+returns the clock options of set_input_delay and set_output_delay. With
+ideal clocks ``proc at_mean_arrival {clock} {list -clock $clock}`` gives the
+budgets of section 6. With propagated clocks it must also name a register
+clock pin of that clock near the mean insertion delay (``-reference_pin
+PIN``), or every budget counts from the clock port instead of the
+registers.
+
+--------------------
+5. Clocks and resets
+--------------------
 
 The clocks and resets that the chip must provide are listed in the
-following table.
+following table. The minimum reset lengths come from Harpalyke-LNB
+specification, section 9.
 
 =========  ==========================================  ==========================
 Port       Function                                    Requirement
@@ -74,16 +192,23 @@ scan_en    scan shift and clock gate test enable       0 in func, 1 in shift
 =========  ==========================================  ==========================
 
 Clock uncertainty is 30 ps for setup and 8 ps for hold on clk, and 75 ps and
-8 ps on hclk. Setup is timed at SS (0.63 V, 100 C) and hold at SS and FF.
-Either reset can be asserted alone, and the other domain keeps running.
+8 ps on hclk. Setup is timed at SS and hold at SS and FF. Either reset can
+be asserted alone, and the other domain keeps running.
+
+Both clocks enter on the west edge. Their pin positions are not repeated in
+this document. They are set only by the pin-order constraint
+(constraints/lnb_top_pins.tcl), and the chip takes them from the LEF
+abstract lnb_top.lef, which carries that placement. The clk pin can move
+with a change of the top's clock distribution, which brings it to the south
+end of the west edge beside rst_n.
 
 -------------------
-4. Port budgets
+6. Port budgets
 -------------------
 
-The external delays of the ports are given in the following table. Each
-input is driven by a BUFx2_ASAP7_75t_R and each output drives 5 fF. No
-multicycle path is used.
+The external delays of the ports are given in the following table. The SDC
+drives each input with a BUFx2_ASAP7_75t_R, and each output drives 5 fF.
+No multicycle path is used.
 
 =======================================  =====  ===============  ===============
 Ports                                    Clock  Input delay      Output delay
@@ -95,20 +220,20 @@ scan_en, test_mode, scan_in, scan_out    clk    100 ps           100 ps
 scan_in, scan_out of the hclk chain      hclk   100 ps           100 ps
 =======================================  =====  ===============  ===============
 
-The minimum delay is 0 on every port. rst_n is bounded to 943 ps from the
-port to every flop and to in_ready, stat_ready, dx_valid and drain_valid,
-which it forces low at once, and its hold is not checked. The flow leaves
-scan_en and test_mode free, so that the shift paths get hold repair, and
-sign-off holds both by case analysis.
+The minimum delay is 0 on every port. scan_en and test_mode carry their
+budget against hclk as well. rst_n is bounded to 943 ps from the port to
+every flop and to in_ready, stat_ready, dx_valid and drain_valid, which it
+forces low at once, and its hold is not checked.
 
 -----------
-5. Pins
+7. Pins
 -----------
 
-The stream, statistics, gradient and drain pins sit on the south edge on M5,
-spread evenly under the partition array at a pitch of 0.864 um. They follow
-the cluster stream engine's order, which groups pins by field, from west to
-east as the following table shows. Buses run from bit 0 upwards.
+The stream, statistics, gradient and drain pins are placed on the south
+edge on M5, spread evenly under the partition array at a pitch of 0.864 um.
+They follow the cluster stream engine's order, which groups pins by field,
+from west to east as the following table shows. Buses run from bit 0
+upwards.
 
 =====  ===================================================  =====
 Group  Pins, west to east                                   Count
@@ -120,57 +245,129 @@ drain  drain_valid, drain_ready, drain_data[0] to [63],     67
        drain_last
 =====  ===================================================  =====
 
-The other pins sit on the west edge on M4 at a pitch of 1.008 um, with clk at
-the middle of the edge. Their order from south to north is given in the
-following table.
+The other pins are placed on the west edge on M4 at a pitch of 1.008 um, in
+the order from south to north that the following table gives. rst_n is
+placed apart at the south end of the edge, nearest the four outputs that it
+forces low. The place of clk is given by the abstract (section 5).
 
-=========  =============================================================  =====
-Group      Pins, south to north                                           Count
-=========  =============================================================  =====
-Test       scan_in[0] to [26], scan_out[0] to [26], scan_en, test_mode    56
-Clocks     rst_n, clk, hclk, hresetn                                      4
-AHB-Lite   ahb_hsel, ahb_htrans, ahb_hwrite, ahb_hsize, ahb_hburst,       93
-           ahb_hprot, ahb_hready, ahb_haddr, ahb_hwdata, ahb_hreadyout,
-           ahb_hresp, ahb_hrdata
-=========  =============================================================  =====
+============  =============================================================  =====
+Group         Pins, south to north                                           Count
+============  =============================================================  =====
+Test          scan_in[0] to [26], scan_out[0] to [26], scan_en, test_mode    56
+Fabric        hclk, hresetn                                                  2
+AHB-Lite      ahb_hsel, ahb_htrans, ahb_hwrite, ahb_hsize, ahb_hburst,       93
+              ahb_hprot, ahb_hready, ahb_haddr, ahb_hwdata, ahb_hreadyout,
+              ahb_hresp, ahb_hrdata
+============  =============================================================  =====
+
+The abstract blocks M1 to M9 over the whole die, so the chip routes no
+signal across the unit.
 
 ------------
-6. Power
+8. Power
 ------------
 
-The unit's supply pins are VDD and VSS straps on M9, 1.6 um wide at a
-pitch of 21.6 um. M8 straps at a pitch of 5.232 um lie over the partitions'
-M6 supply pins, and the top routes signals on M1 to M7 only. The chip grid
-must connect to the M9 straps over the whole die.
+The unit's supply pins are VDD and VSS. The top's grid (flow/lnb_top/pdn.tcl)
+is given in the following table, and its M8 and M9 straps are the pin
+shapes of the abstract.
 
-The static IR drop limit of 3% per rail is split as 1.5% from the M9 pins
-to the partitions' M6 pins and 1.5% inside each partition. The drop of the
-chip grid above M9 is outside this budget. The SRAM macros are estimated at
-147 mW in all (6 mW per 256x128 and 2.5 mW per 128x64).
+=====  ========  ========  ==========================================================
+Layer  Width     Pitch     Placement
+=====  ========  ========  ==========================================================
+M9     1.6 um    21.6 um   across the die, offset 5.4 um, VDD and VSS 3.8 um apart
+M8     0.288 um  5.232 um  exactly over the partitions' M6 straps of the same net,
+                           0.096 um apart
+M7     0.544 um  21.6 um   over each partition, carries the V6 and V7 stacks
+M5     0.12 um   10.8 um   over the top's own rows, takes their rails up to M8
+=====  ========  ========  ==========================================================
+
+The chip grid must connect to the M9 straps over the whole die. The top
+routes signals on M1 to M7 only.
+
+The static IR drop limit of 3% per rail is split between the levels as the
+following table shows. The drop of the chip grid above M9 is outside this
+budget.
+
+=========  ===================================  =====  =====================
+Level      Fed at                               Share  Measured (signoff-1)
+=========  ===================================  =====  =====================
+lnb_top    M9 pins to the partitions' M6 pins   1.5%   1.556%, open
+lnb_part   M6 pins to the cells                 1.5%   0.95%
+=========  ===================================  =====  =====================
+
+The SRAM macros are estimated at 147 mW in all (6 mW per 256x128 and 2.5 mW
+per 128x64).
 
 -----------------------
-7. Scan and test mode
+9. Scan and test mode
 -----------------------
 
 Scan uses mux-D flops in 27 chains of one clock domain each, stitched by
-location. The chains are assigned to the scan ports as the following table
-shows.
+location. Chain k runs from scan_in[k] to scan_out[k], and the chains are
+assigned as the following table shows. The lengths are those of run
+checks-1, on the routed partition and on the top's chains of top-route-2.
 
-===========  ========  =====  ================================
-Scan bits    Level     Clock  Chains
-===========  ========  =====  ================================
-[4p+3:4p]    lnb_part  clk    four chains of partition p
-[24], [25]   lnb_top   clk    the top's clk flops
-[26]         lnb_top   hclk   the AHB-Lite slave and bridge
-===========  ========  =====  ================================
+===========  ========  =====  =============================  ================
+Bits         Level     Clock  Chains                         Flops per chain
+===========  ========  =====  =============================  ================
+[4p+3:4p]    lnb_part  clk    four chains of partition p     1,383 to 1,384
+[24], [25]   lnb_top   clk    the top's clk flops            2,777 each
+[26]         lnb_top   hclk   the AHB-Lite slave and bridge  77
+===========  ========  =====  =============================  ================
 
 In shift, scan_en and test_mode are held at 1 and both clocks run at 10 ns.
 test_mode holds rst_n and hresetn inactive inside, and the four reset
 synchronizer flops stay off the chains. Capture is not constrained as a mode
 of its own.
 
+-----------------------------
+10. Cells and leakage
+-----------------------------
+
+Every instance comes from the approved cell list, which cell_list.py derives
+from the kit. The SLVT share that the chip's leakage budget sees is counted
+without fill, decap and tap cells, because those cells would dilute it. The
+figures of run checks-1 are given in the following table.
+
+=========  ===========  ==========  =====
+Level      Off-list     SLVT share  Limit
+=========  ===========  ==========  =====
+lnb_part   0            6.2%        28%
+lnb_top    0            0.89%       28%
+=========  ===========  ==========  =====
+
+The share of the whole unit lies between the two figures. The reports of the
+routed levels are in the hand-off folder.
+
+------------------------------
+11. Rules for the chip
+------------------------------
+
+The inputs may change only as the following table allows. The stream
+inputs are in_valid, in_data, stat_valid, stat_data, dx_ready and
+drain_ready. Within a mode scan_en and test_mode never change.
+
+=============================  =================================  ================================
+Inputs                         func                               shift
+=============================  =================================  ================================
+scan_en, test_mode             held at 0                          held at 1
+scan_in                        held                               within 100 ps after an edge of
+                                                                  its chain's clock
+rst_n                          asserted at any time, released     no effect inside, still forces
+                               after the minimum length           in_ready, stat_ready, dx_valid
+                                                                  and drain_valid low
+hresetn                        within the hclk budget, at least   no effect inside
+                               4 hclk cycles long
+Stream inputs                  within the clk budget, and valid   not captured
+                               held with its data until the beat
+                               transfers
+AHB-Lite inputs                within the hclk budget             not captured
+=============================  =================================  ================================
+
+The chip must not make a valid depend on the ready of the same stream.
+
 --------------------------
-8. Registers and a step
+12. Registers and a step
 --------------------------
 
 The registers are reached by 32-bit AHB-Lite accesses, and each access waits
@@ -193,16 +390,14 @@ A step runs as follows:
 ROW_COLS, GAMMA_IDX and GAMMA_DATA can be written only between steps, and
 any other write of them gets ERROR. ROW_COUNT counts the rows whose last dx
 beat has been accepted. The exact behaviour of every port and register is
-given in Harpalyke-LNB interface, sections 3 to 5.
+given in Harpalyke-LNB interface, sections 3 to 7.
 
 -------------------------
-9. Open items
+13. Open items
 -------------------------
 
-The unit is not signed off yet, and the open items are kept in the sign-off
-pending list. At six partitions a 512-column row takes 86 cycles against the
-goal of 64, which only eight partitions meet. The die, strip and outline
-figures are estimates until the top's global route and the routed partition
-confirm them. The Makefile does not yet write a LEF abstract or timing views
-of the top, and the constraint files of both levels read a Tcl file of the
-installed sign-off tools, so they do not stand alone.
+The top is not signed off, and its misses are kept in the sign-off pending
+list. Its timing views are written from the routed top as it stands, so they
+carry its clock-to-output and setup figures, misses included. At six
+partitions a 512-column row takes 86 cycles against the goal of 64, which
+only eight partitions meet.

@@ -289,6 +289,11 @@ The drain starts, and DRAINING is set, only when all of the following hold:
    ROW_COUNT, so the drain starts no earlier than the second cycle after the
    step's last dx beat.
 
+At the ports these conditions are seen as follows. DRAINING is set, and
+drain_valid rises, no earlier than the second cycle after the step's last dx
+beat is accepted. ROW_COUNT then counts every row of the step, and the
+drained partials contain every accepted beat.
+
 Each partial is written to zero as it is read. A drain with no row since the
 previous drain, or since core reset, returns N beats of zeros.
 
@@ -308,11 +313,15 @@ Port                      While rst_n is asserted    After rst_n is released    
 in_ready                  low at once                low until READY                       unchanged
 stat_ready                low at once                low for at least the first three       unchanged
                                                      cycles, then as section 3.4
-dx_valid                  low at once, rows lost     low until a new row is applied        unchanged
-drain_valid               low at once, drain lost    low until a new drain                 unchanged
+dx_valid                  low at once, rows lost     low until the first row accepted      unchanged
+                                                     after the reset returns its first
+                                                     beat
+drain_valid               low at once, drain lost    low until a drain requested after     unchanged
+                                                     the reset starts
 dx_ready, drain_ready     ignored                    used                                  used
 ahb_hreadyout, ahb_hresp  ERROR to every access      ERROR for up to three hclk edges,     high, OKAY, no
-                                                     then normal                           transfer taken
+                                                     then as section 4.3                   transfer taken
+Registers (section 4.2)   reset values               reset values until written            kept
 ========================  =========================  ====================================  ====================
 
 After hresetn is released, a transfer in the first hclk cycle is taken. It
@@ -341,23 +350,27 @@ ROW_COLS write in R, first beat accepted in R or before   the beat wins, the ste
                                                           the row uses the old N
 ROW_COLS write in R, no beat accepted by R                the write takes effect, in_ready is low from R + 1 to
                                                           R + 31, and the row uses the new N
-ROW_COLS written twice with no step open                  the divider restarts, READY follows the last value
-ROW_COLS write during a drain with no step open           OKAY, the drain keeps its latched N
-GAMMA_DATA writes to lanes of one gamma word              each read-modify-write completes before the next write,
-                                                          so every value is kept
+ROW_COLS written twice with no step open                  OKAY for both, READY reads 1 only once invN is ready for
+                                                          the last value, and the next step uses that value
+ROW_COLS write during a drain with no step open           OKAY, and the drain still returns N beats of the length
+                                                          it started with
+GAMMA_DATA writes to lanes of one gamma word              OKAY for each, and every lane keeps the value written to
+                                                          it, as the next step's results show
 DRAIN mid-row                                             pending, the row belongs to the step being drained and
                                                           in_ready stays up to its last beat, dipping for one
                                                           cycle while that beat is not offered (section 5)
-DRAIN with beats in the skid and dx_ready low             pending until every condition of section 5 holds
+DRAIN with beats in the skid and dx_ready low             DRAIN_PENDING stays set at least until the step's last dx
+                                                          beat is accepted, and no accepted row is lost (section 5)
 DRAIN pending from D, first beat of a row accepted in D   the beat wins, in_ready is low in D + 1 only, the row
                                                           completes in the step and the drain follows it
 DRAIN while a drain is pending or running                 OKAY, no effect, no second drain is queued
-DRAIN during the clear pass after core reset              pending, the drain starts after every clear pass
+DRAIN during the clear pass after core reset              pending, and the drain returns N beats of zeros
 DRAIN with no row since the last drain or reset           N beats of zeros
-Statistics before ROW_COLS is written or during a drain   accepted, k is formed later with the invN of the row's
-                                                          step
+Statistics before ROW_COLS is written or during a drain   accepted, and the row's results use the N of the step
+                                                          that the row belongs to
 A row's statistics and its first beat                     order free, they pair by row order
-ROW_COLS, GAMMA_IDX and GAMMA_DATA writes, no step open   order free, each completes before the next transfer
+ROW_COLS, GAMMA_IDX and GAMMA_DATA writes, no step open   order free, and every access after a write's OKAY sees
+                                                          its effect
 ========================================================  ===========================================================
 
 7.2 AHB-Lite and resets
@@ -372,18 +385,21 @@ Requests                                                  Outcome
 Back-to-back transfers                                    one handshake at a time, completed in order, with the next
                                                           transfer's address phase extended by ahb_hreadyout low
 Read after a write to the same register                   returns the written value
-STATUS read after a DRAIN write                           shows the drain pending, running or finished
+STATUS read after a DRAIN write                           DRAIN_PENDING or DRAINING set, or both clear once that
+                                                          drain's drain_last has been accepted
 Access while rst_n is asserted                            ERROR
-Access in the first hclk cycles after rst_n               ERROR until the hclk side leaves reset (section 6), then served
+Access in the first hclk cycles after rst_n               ERROR for up to three hclk edges after rst_n is released
+                                                          (section 6), then served
 Access while hresetn is asserted                          not taken, zero-wait OKAY
 Access in the first hclk cycle after hresetn              taken and served
-hresetn before the request edge of a write                the write is dropped
-hresetn after the request edge of an access               the handshake completes on the clk side with the captured
-                                                          address and data, and the response is lost
-rst_n during a handshake                                  ERROR unless the acknowledge has already returned, and a
-                                                          write may or may not have taken effect
-GAMMA_DATA write cut by rst_n                             the value may or may not be stored, other gamma values
-                                                          are kept
+hresetn low at a write's request edge (section 4.1)       the write is dropped and the register keeps its value
+hresetn first low after the request edge of an access     the access completes on the clk side with the captured
+                                                          address and data, so a write takes effect, and the
+                                                          master gets no response
+rst_n during a handshake                                  ERROR unless the acknowledge has already returned, and
+                                                          afterwards every register holds its reset value
+GAMMA_DATA write cut by rst_n                             the addressed column holds either its old or its new
+                                                          gamma, and every other column keeps its value
 ========================================================  ===========================================================
 
 7.3 Memories

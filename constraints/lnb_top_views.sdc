@@ -1,0 +1,18 @@
+# ==============================================================================
+# lnb_top_views.sdc : lnb_top constraints for the timing views
+# ==============================================================================
+
+# The views keep the functional periods and leave scan_en and test_mode free,
+# as the flow does, so that they hold the arcs of the shift ports too.
+set clk_period  943
+set hclk_period 2500
+
+# write_timing_model counts the driving cell of each clock port into every
+# arc, and the chip's own cells drive these ports. The common file sets a
+# driving cell on every input and OpenSTA cannot remove one, so the command
+# is skipped while that file is read.
+rename set_driving_cell views_set_driving_cell
+proc set_driving_cell {args} {}
+source constraints/lnb_top.sdc
+rename set_driving_cell {}
+rename views_set_driving_cell set_driving_cell
