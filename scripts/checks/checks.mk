@@ -19,6 +19,7 @@ CHECKS_VIEWS = CHECKS_PART_OUT=$(CHECKS_PART_OUT) CHECKS_TOP_OUT=$(CHECKS_TOP_OU
 .PHONY: checks checks-bad \
         check-scan-shift check-scan-shift-part check-scan-shift-top check-scan-shift-bad \
         check-four-state check-four-state-rtl check-four-state-netlist check-four-state-bad \
+        check-four-state-rtl-bad check-four-state-netlist-bad \
         check-flat-timing check-flat-timing-bad check-clock-slew check-clock-slew-bad
 
 checks: check-scan-shift check-four-state check-flat-timing check-clock-slew
@@ -72,11 +73,13 @@ check-four-state-netlist:
 	scripts/checks/four_state/run.sh --out $(CHECKS_BUILD)/four_state/netlist --cycles 3000 \
 	  --odb $(CHECKS_TOP_ODB) --odb $(CHECKS_PART_ODB)
 
+check-four-state-bad: check-four-state-rtl-bad $(if $(wildcard build/lnb_top/final.odb),check-four-state-netlist-bad)
+
 # drain_last loses its reset and loads only on a pop, so it stays unknown
 # until the first drain.
 FOUR_STATE_BAD = $(CHECKS_BUILD)/four_state/bad
 
-check-four-state-bad:
+check-four-state-rtl-bad:
 	rm -rf $(FOUR_STATE_BAD)
 	mkdir -p $(FOUR_STATE_BAD)
 	cp -r rtl $(FOUR_STATE_BAD)/rtl
@@ -85,6 +88,21 @@ check-four-state-bad:
 	! grep -q 'drain_last *<= *1.b0' $(FOUR_STATE_BAD)/rtl/lnb_drain.sv
 	$(call checks_expect_failure,scripts/checks/four_state/run.sh --out $(FOUR_STATE_BAD)/run \
 	  --rtl $(FOUR_STATE_BAD)/rtl --cycles 3000,unknown after reset: drain_last,$(FOUR_STATE_BAD)/check.log)
+
+# The drain_last flop of the routed top holds its start value, which only
+# the comparison of power-up states can see.
+FOUR_STATE_NETLIST_BAD = $(CHECKS_BUILD)/four_state/netlist_bad
+
+check-four-state-netlist-bad:
+	rm -rf $(FOUR_STATE_NETLIST_BAD)
+	mkdir -p $(FOUR_STATE_NETLIST_BAD)
+	CHECK_ODB=$(CHECKS_TOP_ODB) CHECK_NETLIST=$(FOUR_STATE_NETLIST_BAD)/lnb_top.v openroad -no_init -no_splash \
+	  -exit -threads 1 scripts/checks/scan_shift/write_netlist.tcl >$(FOUR_STATE_NETLIST_BAD)/write_netlist.log 2>&1
+	python3 tests/cases/four_state/hold_flop.py $(FOUR_STATE_NETLIST_BAD)/lnb_top.v \
+	  $(FOUR_STATE_NETLIST_BAD)/lnb_top_held.v 'u_drain.drain_last$$'
+	$(call checks_expect_failure,scripts/checks/four_state/run.sh --out $(FOUR_STATE_NETLIST_BAD)/run \
+	  --netlist $(FOUR_STATE_NETLIST_BAD)/lnb_top_held.v --odb $(CHECKS_PART_ODB) --cycles 100 \
+	  --power-up zero --power-up one,power-up state reaches: drain_last,$(FOUR_STATE_NETLIST_BAD)/check.log)
 
 # ------------------------------------------------------------------------------
 # Flat timing across both levels

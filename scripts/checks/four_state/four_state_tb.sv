@@ -6,7 +6,7 @@
 
 module four_state_tb;
 
-  localparam int    NUM_PARTS     = 8;
+  localparam int    NUM_PARTS     = 6;
   localparam int    SCAN_CHAINS   = 4 * NUM_PARTS + 3;
   localparam real   CLK_HALF      = 0.4715;
   localparam real   HCLK_HALF     = 1.25;
@@ -188,6 +188,36 @@ module four_state_tb;
     end
   end
 
+  // Nets of the device over a window, for x_trace.py
+  string dump_path;
+  real   dump_start;
+  real   dump_stop;
+
+  initial begin
+    if ($value$plusargs("dump=%s", dump_path)) begin
+      if (!$value$plusargs("dump_start=%f", dump_start)) dump_start = 0.0;
+      if (!$value$plusargs("dump_stop=%f", dump_stop)) dump_stop = dump_start;
+      $dumpfile(dump_path);
+      #(dump_start);
+      $dumpvars(1, dut);
+      #(dump_stop - dump_start);
+      $dumpoff;
+    end
+  end
+
+  // Record of every checked cycle, compared between power-up states
+  integer record = 0;
+  string  record_path;
+
+  initial begin
+    if ($value$plusargs("record=%s", record_path)) begin
+      record = $fopen(record_path, "w");
+      $fdisplay(record, "names core %s %s %s %s %s", core_names[0], core_names[1], core_names[2],
+                core_names[3], core_names[4]);
+      $fdisplay(record, "names fabric %s %s", fabric_names[0], fabric_names[1]);
+    end
+  end
+
   task automatic note(input string name, input logic value, inout integer count, inout integer high);
     if (value !== 1'b0 && value !== 1'b1) begin
       if (count == 0) $display("unknown %s = %b at %0t ps", name, value, $time);
@@ -205,6 +235,8 @@ module four_state_tb;
       note(core_names[3], drain_valid, core_unknown[3], core_high[3]);
       note(core_names[4], drain_last, core_unknown[4], core_high[4]);
       core_checked = core_checked + 1;
+      if (record) $fdisplay(record, "core %0d %b%b%b%b%b", core_checked, in_ready, stat_ready, dx_valid,
+                            drain_valid, drain_last);
     end
   end
 
@@ -214,6 +246,7 @@ module four_state_tb;
       note(fabric_names[0], ahb_hreadyout, fabric_unknown[0], fabric_high[0]);
       note(fabric_names[1], ahb_hresp, fabric_unknown[1], fabric_high[1]);
       fabric_checked = fabric_checked + 1;
+      if (record) $fdisplay(record, "fabric %0d %b%b", fabric_checked, ahb_hreadyout, ahb_hresp);
     end
   end
 
@@ -226,6 +259,7 @@ module four_state_tb;
     for (int index = 0; index < FABRIC_OUTPUTS; index++)
       $display("RESULT %s checked %0d unknown %0d high %0d", fabric_names[index], fabric_checked,
                fabric_unknown[index], fabric_high[index]);
+    if (record) $fclose(record);
     $finish;
   end
 
