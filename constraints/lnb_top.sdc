@@ -119,6 +119,10 @@ if {![info exists test_enables_held]} {
     set test_enable_loads [get_pins -of_objects [get_nets {scan_en test_mode}] -filter "direction == input"]
     set_false_path -from [get_clocks clk]  -through $test_enable_loads -to [get_clocks hclk]
     set_false_path -from [get_clocks hclk] -through $test_enable_loads -to [get_clocks clk]
+
+    # The partitions' views ask a setup time at scan_en that only a free
+    # scan enable sees, and every mode holds scan_en constant.
+    set_false_path -to [get_pins -of_objects [get_cells -filter "ref_name == lnb_part"] -filter "name == scan_en"]
 }
 
 # ------------------------------------------------------------------------------
@@ -130,7 +134,7 @@ if {![info exists test_enables_held]} {
 # at once. Its paths are bounded to one core period, the output delay of those
 # four outputs included, and hold is not checked because assertion has no
 # clock edge. The flow buffers the net across the die to meet the bound.
-set_max_delay 943 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # ------------------------------------------------------------------------------
@@ -143,7 +147,7 @@ set_false_path -hold -from [get_ports rst_n]
 # the hold check. Ports keep their budgets against their own clock.
 set core_registers   [all_registers -clock clk]
 set fabric_registers [all_registers -clock hclk]
-set_max_delay 943 -ignore_clock_latency -from $core_registers   -to $fabric_registers
-set_max_delay 943 -ignore_clock_latency -from $fabric_registers -to $core_registers
+set_max_delay $clk_period -ignore_clock_latency -from $core_registers   -to $fabric_registers
+set_max_delay $clk_period -ignore_clock_latency -from $fabric_registers -to $core_registers
 set_false_path -hold -from $core_registers   -to $fabric_registers
 set_false_path -hold -from $fabric_registers -to $core_registers

@@ -71,24 +71,27 @@ place_in_row $south M5 south $south_start $south_pitch
 # West edge: AHB-Lite, clocks, resets and test
 # ------------------------------------------------------------------------------
 
-# From south to north: scan and test, clocks and the fabric reset, then
+# From south to north: scan and test, the fabric clock and reset, then
 # AHB-Lite
 set west {}
 foreach name {
     scan_in scan_out scan_en test_mode
-    clk hclk hresetn
+    hclk hresetn
     ahb_hsel ahb_htrans ahb_hwrite ahb_hsize ahb_hburst ahb_hprot ahb_hready ahb_haddr
     ahb_hwdata ahb_hreadyout ahb_hresp ahb_hrdata
 } {
     lappend west {*}[port_bits $name]
 }
 
-# One M4 track of 48 nm in about every micron, with clk at the middle of the edge
+# One M4 track of 48 nm in about every micron, centred on the edge
 set die_height  [expr {double([[$block getDieArea] yMax]) / $dbu}]
 set west_pitch  [expr {round(1.0 / 0.048) * 0.048}]
-set west_start  [expr {round(($die_height / 2 - [lsearch $west clk] * $west_pitch) / 0.048) * 0.048 + 0.012}]
+set west_start  [expr {round(($die_height - [llength $west] * $west_pitch) / 2 / 0.048) * 0.048 + 0.012}]
 place_in_row $west M4 west $west_start $west_pitch
 
 # rst_n forces in_ready, stat_ready, dx_valid and drain_valid low within the
 # cycle, so it enters at the south end of the west edge, nearest those pins.
+# clk enters beside it, at the end of the south strip that holds the top's
+# registers and the partitions' clock pins.
 place_in_row rst_n M4 west [expr {round(2.0 / 0.048) * 0.048 + 0.012}] 0
+place_in_row clk   M4 west [expr {round(4.0 / 0.048) * 0.048 + 0.012}] 0

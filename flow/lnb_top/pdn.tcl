@@ -17,9 +17,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set south_row 1e9
+set columns {}
 foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getName] eq "lnb_part"} {
-        set south_row [expr {min($south_row, double([[$inst getBBox] yMin]) / $dbu)}]
+        set box [$inst getBBox]
+        set south_row [expr {min($south_row, double([$box yMin]) / $dbu)}]
+        lappend columns [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}]]
     }
 }
 
@@ -34,8 +37,26 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_connect -grid top -layers {M1 M2}
 
-# M5 straps take the rails up to M8 wherever the top has rows
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 2.7
+# M5 straps take the rails up to M8 wherever the top has rows. The column
+# pitch is a whole number of strap pitches, and a pair of straps stands either
+# side of the middle of each channel between columns, so that no cell in a
+# channel is more than a third of its width from a strap.
+set columns     [lsort -unique -real -index 0 $columns]
+set west_column [lindex $columns 0]
+set next_column [lindex $columns 1]
+set column_pitch [expr {[lindex $next_column 0] - [lindex $west_column 0]}]
+set channel_middle [expr {([lindex $west_column 1] + [lindex $next_column 0]) / 2}]
+set m5_width   0.12
+set m5_spacing 0.072
+set m5_pitch   [expr {$column_pitch / round($column_pitch / 5.4)}]
+set core_left  [expr {double([[[ord::get_db_block] getCoreArea] xMin]) / $dbu}]
+set first_pair [expr {fmod($channel_middle - $m5_pitch / 2 - $core_left, $m5_pitch)}]
+set m5_offset  [expr {round(($first_pair - $m5_width - $m5_spacing / 2) * 1000) / 1000.0}]
+if {$m5_offset < 0} {
+    set m5_offset [expr {$m5_offset + $m5_pitch}]
+}
+puts [format "M5 straps every %.3f um from %.3f um, channel middle at %.3f um" $m5_pitch $m5_offset $channel_middle]
+add_pdn_stripe -grid top -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset $m5_offset
 add_pdn_connect -grid top -layers {M2 M5}
 # The stacked vias between M5 and M8 need the wider cut pitch on V6, as in
 # the partition's own M6 to M7 connection, or the deck's V6 spacing fails.

@@ -157,6 +157,10 @@ detailed_placement
 # Setup repair
 # ------------------------------------------------------------------------------
 
+# Setup is repaired with the test enables held low, as the func mode holds
+# them, so that repair does not chase test paths that no mode times.
+set test_enables [get_ports {scan_en test_mode}]
+set_case_analysis 0 $test_enables
 estimate_parasitics -placement
 repair_timing -setup -skip_last_gasp
 detailed_placement
@@ -164,6 +168,13 @@ detailed_placement
 # ------------------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_design_area
+unset_case_analysis $test_enables
 
 check_placement -verbose
 global_connect
@@ -175,11 +186,5 @@ if {[string trim $setup_report] ne ""} {
     puts $setup_report
     error "check_setup reports the problems above"
 }
-
-estimate_parasitics -placement
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-report_design_area
 
 save_stage 3_place
