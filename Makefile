@@ -15,8 +15,8 @@ export TMPDIR ?= /tmp
 all: help
 
 help:
-	@echo "make bench        testbench on the RTL (Verilator), every run"
-	@echo "make bench-parts  testbench at NUM_PARTS 7 and 8"
+	@echo "make bench        testbench on the RTL (Verilator), every run, reset runs from random starts"
+	@echo "make bench-parts  the same at NUM_PARTS 7 and 8"
 	@echo "make part-place   lnb_part through global placement"
 	@echo "make top-place    lnb_top through global placement"
 	@echo "make ci           the checks that run on every landing"
@@ -51,12 +51,15 @@ include scripts/checks/checks.mk
 # Simulation
 # ------------------------------------------------------------------------------
 
+# Start seeds of the random-start reset runs
+BENCH_SEEDS := 4,8,9,16
+
 bench:
-	scripts/sim/run_bench.sh
+	scripts/sim/run_bench.sh --random-starts $(BENCH_SEEDS)
 
 bench-parts:
-	scripts/sim/run_bench.sh --parts 7
-	scripts/sim/run_bench.sh --parts 8
+	scripts/sim/run_bench.sh --parts 7 --random-starts $(BENCH_SEEDS)
+	scripts/sim/run_bench.sh --parts 8 --random-starts $(BENCH_SEEDS)
 
 # ------------------------------------------------------------------------------
 # Checks on every landing

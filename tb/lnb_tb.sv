@@ -16,6 +16,8 @@ module lnb_tb;
   localparam int          RST_CLK_CYCLES   = 16;
   localparam int          RST_HCLK_CYCLES  = 4;
   localparam int          HRST_HCLK_CYCLES = 4;
+  localparam int          STAT_HOLD_CYCLES = 3;
+  localparam int          CORE_UP_HCYCLES  = 3;
   localparam int          CLEAR_CYCLES     = 128;
   localparam int          BEAT_COLS        = 8;
   localparam int          COL_STEP         = 8;
@@ -144,6 +146,9 @@ module lnb_tb;
   bit       checking          = 0;
   bit       trace             = 0;
   bit       clk_hold          = 0;
+  int       rst_epoch         = 0;
+  longint   rst_release_hcycle = 64'sh3FFF_FFFF_FFFF_FFFF;
+  int       cases_run         = 0;
 
   function automatic void fail(string msg);
     errors++;
@@ -211,7 +216,7 @@ module lnb_tb;
   // Row stimulus
   // ----------------------------------------------------------------------------
 
-  typedef enum int {DATA_NORMAL, DATA_SPECIAL, DATA_SUMS} data_kind_t;
+  typedef enum int {DATA_NORMAL, DATA_SPECIAL, DATA_SUMS, DATA_NEAR} data_kind_t;
 
   // Row sums: the first slots of a DATA_SUMS row carry gamma 1.0
   localparam int    SUM_SLOTS     = 4;
@@ -331,6 +336,16 @@ module lnb_tb;
       endcase
     endfunction
 
+    // x within one unit of the upper half of mean in half the columns, so
+    // that x - mean cancels down to any of the low bits of mean
+    function void near_row();
+      logic [15:0] top = rand_bf16(120, 127);
+      mean = {top, 16'(rng::range(1, 65535) >> rng::range(4, 15))};
+      for (int c = 0; c < cols; c++)
+        if (rng::chance(50))
+          x[c] = top + 16'(rng::range(0, 2) - 1);
+    endfunction
+
     static function row_plan make(int cols, data_kind_t kind, int parts);
       row_plan row = new();
       row.cols = cols;
@@ -348,6 +363,8 @@ module lnb_tb;
         row.special_row();
       if (kind == DATA_SUMS)
         row.sums_row(parts);
+      if (kind == DATA_NEAR)
+        row.near_row();
       return row;
     endfunction
   endclass
@@ -628,6 +645,8 @@ module lnb_tb;
         if (in_ready && cycle - release_cycle < CLEAR_CYCLES)
           fail($sformatf("in_ready high %0d cycles after rst_n, before the clear pass can end",
                          cycle - release_cycle));
+        if (stat_ready && cycle - release_cycle <= STAT_HOLD_CYCLES)
+          fail($sformatf("stat_ready high in cycle %0d after rst_n", cycle - release_cycle));
 
         // stream rules: a beat waits unchanged until taken
         if (prev_rst_n && prev_valid_dx && !prev_ready_dx
@@ -703,6 +722,8 @@ module lnb_tb;
     longint      done_hcycle;
     longint      launch_cycle;
     longint      done_cycle;
+    int          launch_epoch;
+    int          done_epoch;
     int          rows_at_launch;
     int          rows_at_settle;
   endclass
@@ -713,6 +734,7 @@ module lnb_tb;
   bit      fabric_reset_request = 0;
   longint  fabric_reset_at      = -1;
   bit      in_fabric_reset      = 0;
+  bit      fabric_known         = 0;
   int      fabric_reset_edges   = 0;
   bit      data_owner           = 0;
   bit      data_idle_sel        = 0;
@@ -747,6 +769,7 @@ module lnb_tb;
     op.done        = 1'b1;
     op.done_cycle  = cycle;
     op.done_hcycle = hcycle;
+    op.done_epoch  = rst_epoch;
     op.rows_at_settle = rows_at_hcycle[(hcycle - SETTLE_HCYCLES) % ROWS_HISTORY];
     if (!op.defer_check)
       ahb_check(op);
@@ -762,9 +785,11 @@ module lnb_tb;
     advance    = 1'b0;
     owner_next = 1'b0;
 
-    // data phase: response checks, completion, next address phase taken
+    // data phase: response checks, completion, next address phase taken.
+    // The slave's responses are judged only once hresetn has cleared it,
+    // since a run that starts with rst_n alone leaves it in its start state.
     if (!in_fabric_reset) begin
-      if (data_owner) begin
+      if (data_owner && fabric_known) begin
         if ($isunknown({ahb_hreadyout, ahb_hresp}))
           fail("unknown HREADYOUT or HRESP");
         if (data_idle_sel && (!ahb_hreadyout || ahb_hresp))
@@ -827,6 +852,7 @@ module lnb_tb;
       fabric_reset_edges++;
       if (fabric_reset_edges > HRST_HCLK_CYCLES) begin
         in_fabric_reset = 1'b0;
+        fabric_known    = 1'b1;
         hresetn        <= 1'b1;
         advance         = 1'b1;
       end else begin
@@ -862,6 +888,7 @@ module lnb_tb;
         addr_op.launched       = 1'b1;
         addr_op.launch_hcycle  = hcycle;
         addr_op.launch_cycle   = cycle;
+        addr_op.launch_epoch   = rst_epoch;
         addr_op.rows_at_launch = rows_out;
         if (addr_op.cut_at > 0)
           fabric_reset_at = hcycle + addr_op.cut_at;
@@ -950,6 +977,11 @@ module lnb_tb;
         && (op.rdata & op.expect_mask) !== (op.expect_data & op.expect_mask))
       fail($sformatf("%s read %h: got %h, expected %h (mask %h)", op.what, op.addr,
                      op.rdata, op.expect_data, op.expect_mask));
+    if (!op.write && op.resp == RESP_ERROR && op.launch_epoch == op.done_epoch
+        && op.launch_hcycle + 1 - rst_release_hcycle > CORE_UP_HCYCLES
+        && predict_error(1'b0, op.addr, op.size, 32'd0, 1'b0) == RESP_OKAY)
+      fail($sformatf("%s read %h refused at hclk edge %0d after rst_n", op.what, op.addr,
+                     op.launch_hcycle + 1 - rst_release_hcycle));
     if (!op.write && op.resp == RESP_OKAY && op.addr == REG_ROW_COUNT
         && !(op.rdata >= op.rows_at_launch && op.rdata <= op.rows_at_settle))
       fail($sformatf("ROW_COUNT %0d outside %0d..%0d", op.rdata, op.rows_at_launch, op.rows_at_settle));
@@ -1149,12 +1181,75 @@ module lnb_tb;
   // Resets
   // ----------------------------------------------------------------------------
 
+  function automatic void reset_case(string name);
+    cases_run++;
+    $display("lnb_tb: case %s", name);
+  endfunction
+
+  // Reset lengths as driven, each checked against its minimum
+  int rst_clk_edges   = 0;
+  int rst_hclk_edges  = 0;
+  int rst_count       = 0;
+  int rst_shortest    = 0;
+  int hrst_edges      = 0;
+  int hrst_count      = 0;
+  int hrst_shortest   = 0;
+
+  always @(negedge rst_n) begin
+    rst_epoch++;
+    rst_release_hcycle = 64'sh3FFF_FFFF_FFFF_FFFF;
+  end
+
+  // a rise at time 0 is the start value, not a release
+  always @(posedge rst_n) begin
+    if ($realtime > 0) begin
+      rst_release_hcycle = hcycle;
+      if (rst_clk_edges < RST_CLK_CYCLES || rst_hclk_edges < RST_HCLK_CYCLES)
+        fail($sformatf("rst_n held for %0d clk and %0d hclk edges, below its minimum",
+                       rst_clk_edges, rst_hclk_edges));
+      if (rst_count == 0 || rst_clk_edges < rst_shortest)
+        rst_shortest = rst_clk_edges;
+      rst_count++;
+    end
+    rst_clk_edges  = 0;
+    rst_hclk_edges = 0;
+  end
+
+  always @(posedge clk)
+    if (!rst_n)
+      rst_clk_edges++;
+
+  always @(posedge hclk) begin
+    if (!rst_n)
+      rst_hclk_edges++;
+    if (!hresetn) begin
+      hrst_edges++;
+    end else if (hrst_edges > 0) begin
+      if (hrst_edges < HRST_HCLK_CYCLES)
+        fail($sformatf("hresetn held for %0d hclk edges, below its minimum", hrst_edges));
+      if (hrst_count == 0 || hrst_edges < hrst_shortest)
+        hrst_shortest = hrst_edges;
+      hrst_count++;
+      hrst_edges = 0;
+    end
+  end
+
+  // Set before a core reset: the hclk edge after the release that samples
+  // its first access, ID reads queued behind that access, and rows offered
+  // from the moment it ends
+  int    access_edge  = 1;
+  int    follow_reads = 0;
+  int    release_rows = 0;
+  ahb_op follow_ops [$];
+
   // Core reset asserted now, released after its minimum length at a random
   // phase. When after_op is given, its address phase lands in the first hclk
-  // cycle after the release.
+  // cycle after the release, or at access_edge.
   task automatic core_reset(ahb_op after_op);
+    ahb_op read;
     realtime release_time;
     realtime next_edge;
+    int      sample_edge = access_edge;
     // never on a clock edge, where the bench would race the design
     if ($realtime == clk_rise_time)
       #(clk_period * 0.3);
@@ -1171,17 +1266,40 @@ module lnb_tb;
     if (after_op != null) begin
       after_op.hold = 1'b1;
       ahb_queue.push_back(after_op);
-      forever begin
-        @(negedge hclk);
-        next_edge = $realtime + HCLK_PERIOD_NS / 2.0;
-        if (next_edge + HCLK_PERIOD_NS >= release_time)
-          break;
+      follow_ops.delete();
+      for (int i = 0; i < follow_reads; i++) begin
+        read                   = new_op(1'b0, REG_ID, 32'd0);
+        read.what              = "ID read after rst_n";
+        read.expect_data_known = 1'b1;
+        read.expect_data       = ID_VALUE + 32'(parts);
+        follow_ops.push_back(read);
+        ahb_queue.push_back(read);
       end
-      after_op.hold = 1'b0;
+      // a later edge lets the hold go after the release
+      fork
+        begin
+          forever begin
+            @(negedge hclk);
+            next_edge = $realtime + HCLK_PERIOD_NS / 2.0;
+            if (next_edge + HCLK_PERIOD_NS * real'(2 - sample_edge) >= release_time)
+              break;
+          end
+          after_op.hold = 1'b0;
+        end
+      join_none
     end
     #(release_time - $realtime);
     rst_n         = 1'b1;
     release_cycle = cycle;
+
+    // rows and statistics offered in the first cycle after the release
+    if (release_rows > 0) begin
+      queue_rows(release_rows, reg_row_cols, DATA_NORMAL);
+      in_valid   = 1'b1;
+      in_data    = plans[0].beat(0);
+      stat_valid = 1'b1;
+      stat_data  = {plans[0].rstd, plans[0].mean};
+    end
   endtask
 
   // rst_n asserted with the clock stopped, as at power-up. The clock then
@@ -1247,7 +1365,35 @@ module lnb_tb;
   // Start and end of every run
   // ----------------------------------------------------------------------------
 
-  // Both resets together from the start state, each at its minimum length
+  // rst_n from time 0, low at exactly its minimum count of clk edges
+  task automatic start_core_reset();
+    rst_n = 1'b0;
+    @(posedge clk);
+    checking = 1'b1;
+    repeat (RST_CLK_CYCLES - 1) @(posedge clk);
+    while (rst_hclk_edges < RST_HCLK_CYCLES) @(posedge clk);
+    #(clk_period * (0.1 + 0.8 * real'(rand_range(0, 100)) / 100.0));
+    rst_n         = 1'b1;
+    release_cycle = cycle;
+  endtask
+
+  // hresetn from time 0, sampled low at exactly its minimum count of hclk edges
+  function automatic void start_fabric_reset();
+    hresetn            = 1'b0;
+    in_fabric_reset    = 1'b1;
+    fabric_reset_edges = 1;
+  endfunction
+
+  function automatic ahb_op id_read(string what);
+    ahb_op op = new_op(1'b0, REG_ID, 32'd0);
+    op.what        = what;
+    op.expect_data = ID_VALUE;
+    op.expect_mask = 32'hFFFF_FFF0;
+    return op;
+  endfunction
+
+  // Both resets from the start state, each at its minimum length. The two
+  // single-reset runs start with the resets apart, the others together.
   task automatic start_up();
     ahb_op       op;
     logic [31:0] id;
@@ -1256,7 +1402,6 @@ module lnb_tb;
     stat_valid           = 1'b0;
     dx_ready             = 1'b0;
     drain_ready          = 1'b0;
-    hresetn              = 1'b0;
     ahb_hsel             = 1'b0;
     ahb_htrans           = TRANS_IDLE;
     data_owner           = 1'b0;
@@ -1266,20 +1411,48 @@ module lnb_tb;
     max_cols             = MAX_COLS;
     release_cycle        = 0;
     core_reset_model();
-    fabric_reset_request = 1'b1;
-    rst_n                = 1'b0;
 
-    // hresetn ends first, while the core is still in reset
-    op      = new_op(1'b0, REG_ID, 32'd0);
-    op.what = "first access after hresetn";
-    op.expect_resp_known = 1'b1;
-    op.expect_resp       = RESP_ERROR;
-    ahb_queue.push_back(op);
-    @(posedge clk);
-    #(clk_period / 3.0);
-    checking = 1'b1;
-    core_reset(null);
-    ahb_wait(op);
+    case (test_name)
+      // rst_n alone, then hresetn alone with a read in its first cycle
+      "core_reset": begin
+        reset_case("start_core_first");
+        hresetn = 1'b1;
+        start_core_reset();
+        wait_clk(rand_range(0, 20));
+        op = id_read("first access after hresetn, rst_n done");
+        op.expect_resp_known = 1'b1;
+        op.expect_resp       = RESP_OKAY;
+        op.expect_data_known = 1'b1;
+        fabric_reset_with_access(op);
+      end
+
+      // hresetn alone, then rst_n alone with a read in its first hclk cycle
+      "fabric_reset": begin
+        reset_case("start_fabric_first");
+        rst_n = 1'b1;
+        start_fabric_reset();
+        while (in_fabric_reset) @(posedge hclk);
+        repeat (rand_range(1, 8)) @(posedge hclk);
+        #(HCLK_PERIOD_NS * real'(rand_range(5, 95)) / 100.0);
+        checking = 1'b1;
+        op = id_read("first access after rst_n");
+        op.expect_data_known = 1'b1;
+        core_reset(op);
+        ahb_wait(op);
+      end
+
+      // hresetn ends first, while the core is still in reset
+      default: begin
+        reset_case("start_together");
+        op = id_read("first access after hresetn");
+        op.expect_resp_known = 1'b1;
+        op.expect_resp       = RESP_ERROR;
+        ahb_queue.push_back(op);
+        start_fabric_reset();
+        start_core_reset();
+        ahb_wait(op);
+      end
+    endcase
 
     // ID gives the partition count the model needs
     op      = new_op(1'b0, REG_ID, 32'd0);
@@ -1308,6 +1481,12 @@ module lnb_tb;
     if (drain_active || exp_dx.size() != 0 || cur_row != null)
       fail("traffic left over at the end of the run");
     reg_expect(REG_ROW_COUNT, 32'(rows_out), 32'hFFFF_FFFF, "final row count");
+
+    // every run holds each reset once at exactly its minimum length
+    $display("lnb_tb: rst_n %0d times, shortest %0d clk edges; hresetn %0d times, shortest %0d hclk edges; %0d reset cases",
+             rst_count, rst_shortest, hrst_count, hrst_shortest, cases_run);
+    if (rst_shortest != RST_CLK_CYCLES || hrst_shortest != HRST_HCLK_CYCLES)
+      fail("no reset held at exactly its minimum length");
     if (errors == 0) begin
       $display("lnb_tb: %0d rows out, %0d drains, %0d drain beats, %0d cycles", rows_out, drains_done,
                drain_beats, cycle);
@@ -1372,6 +1551,12 @@ module lnb_tb;
     print_figure("short_row_cycles", MIN_COLS);
     row_count_sweep();
     hazard_hold();
+
+    // beats far apart, so that slots issue one at a time
+    set_traffic(85, 0, 0, 0);
+    queue_rows(3, MIN_COLS, DATA_NORMAL);
+    wait_rows_done();
+    set_traffic(0, 0, 0, 0);
     drain_step();
   endtask
 
@@ -1742,12 +1927,15 @@ module lnb_tb;
     int          cols = 2 * MIN_COLS;
     int          drains_before;
     int          transfer_cycles;
+    int          column;
+    logic [15:0] value;
     bit          resp;
     logic [31:0] data;
     ahb_op       op;
 
+    // ROW_COLS resets to the longest row, so gamma covers every column
+    load_gamma(0, max_cols);
     set_row_cols(cols);
-    load_gamma(0, cols);
 
     // mid-row with in_valid high, mid-apply under stalls, mid-drain
     for (int phase = 0; phase < 3; phase++) begin
@@ -1755,14 +1943,17 @@ module lnb_tb;
       queue_rows(3, cols, DATA_NORMAL);
       case (phase)
         0: begin
+          reset_case("core_reset_in_row");
           while (rows_in < 1) @(posedge clk);
           core_reset_offered_beat();
         end
         1: begin
+          reset_case("core_reset_in_apply");
           while (!(rows_out >= 1 && exp_dx.size() > 0)) @(posedge clk);
           core_reset_mid_cycle();
         end
         default: begin
+          reset_case("core_reset_in_drain");
           wait_rows_done();
           reg_write(REG_CMD, CMD_DRAIN, RESP_OKAY, resp);
           while (drain_col < cols / 3) @(posedge clk);
@@ -1777,7 +1968,35 @@ module lnb_tb;
     end
     drain_step();
 
+    // rows and statistics offered from the first cycle after rst_n
+    reset_case("core_reset_first_beat");
+    set_traffic(0, 0, 0, 0);
+    queue_rows(2, cols, DATA_NORMAL);
+    while (rows_in < 1) @(posedge clk);
+    release_rows = 2;
+    core_reset_mid_cycle();
+    release_rows = 0;
+    wait_rows_done();
+    drain_step();
+    wait_ready();
+    set_row_cols(cols);
+
+    // reads and writes sampled at the first four hclk edges after rst_n,
+    // idle and in traffic
+    reset_case("core_reset_first_access");
+    for (int i = 0; i < 8; i++) begin
+      if (i >= 4) begin
+        set_traffic(rand_range(0, 20), rand_range(0, 50), rand_range(0, 50), 0);
+        queue_rows(2, cols, DATA_NORMAL);
+        wait_clk(rand_range(20, 300));
+      end
+      core_reset_first_access(i % 2 == 1, 1 + (i / 2) % 4);
+      wait_ready();
+      set_row_cols(cols);
+    end
+
     // DRAIN as early as the bridge takes it after a reset in a step
+    reset_case("core_reset_then_drain");
     queue_rows(2, cols, DATA_NORMAL);
     while (rows_out < 1) @(posedge clk);
     core_reset_with_access();
@@ -1798,6 +2017,7 @@ module lnb_tb;
     drain_step();
 
     // rst_n in each core cycle of a ROW_COLS write
+    reset_case("core_reset_transfer_cycles");
     op = new_op(1'b1, REG_ROW_COLS, 32'(MIN_COLS));
     ahb_do(op);
     transfer_cycles = int'(op.done_cycle - op.launch_cycle);
@@ -1828,7 +2048,36 @@ module lnb_tb;
     wait_rows_done();
     drain_step();
 
+    // rst_n in each core cycle of a GAMMA_DATA write. The cut column is
+    // written again, since it may hold either value, and every other column
+    // must keep its gamma.
+    reset_case("core_reset_gamma_cut");
+    reg_write_checked(REG_GAMMA_IDX, 32'd0);
+    op = new_op(1'b1, REG_GAMMA_DATA, {16'h0000, model.gamma[0]});
+    ahb_do(op);
+    transfer_cycles = int'(op.done_cycle - op.launch_cycle);
+    for (int offset = 0; offset <= transfer_cycles + 1; offset++) begin
+      column = rand_range(0, cols - 1);
+      value  = row_plan::rand_bf16(124, 129);
+      reg_write_checked(REG_GAMMA_IDX, 32'(column));
+      op       = new_op(1'b1, REG_GAMMA_DATA, {16'h0000, value});
+      op.apply = 1'b0;
+      ahb_queue.push_back(op);
+      while (!op.launched) @(posedge clk);
+      repeat (offset) @(posedge clk);
+      #(clk_period * (0.1 + 0.8 * real'(rand_range(0, 100)) / 100.0));
+      core_reset_with_access();
+      ahb_wait(op);
+      wait_ready();
+      write_gamma(column, value);
+    end
+    set_row_cols(cols);
+    queue_rows(2, cols, DATA_NORMAL);
+    wait_rows_done();
+    drain_step();
+
     // rst_n while the clock is stopped, from a ready unit
+    reset_case("core_reset_late_clock");
     while (!in_ready) @(posedge clk);
     core_reset_late_clock();
     wait_ready();
@@ -1837,6 +2086,43 @@ module lnb_tb;
     queue_rows(2, cols, DATA_NORMAL);
     wait_rows_done();
     drain_step();
+  endtask
+
+  // A ROW_COLS read or write sampled at hclk edge 1 to 4 after rst_n ends,
+  // then ID reads back to back. ERROR may last three hclk edges, and a
+  // refused write changes nothing.
+  task automatic core_reset_first_access(bit write, int sample_edge);
+    int    value  = MIN_COLS + COL_STEP * rand_range(1, 40);
+    bit    served = 1'b0;
+    ahb_op op     = new_op(write, REG_ROW_COLS, 32'(value));
+    op.what  = write ? "first write after rst_n" : "first read after rst_n";
+    op.apply = 1'b0;
+    access_edge  = sample_edge;
+    follow_reads = 3;
+    core_reset(op);
+    access_edge  = 1;
+    follow_reads = 0;
+    ahb_wait(op);
+    if (op.launch_hcycle + 1 - rst_release_hcycle != sample_edge)
+      fail($sformatf("access sampled at hclk edge %0d after rst_n, meant for edge %0d",
+                     op.launch_hcycle + 1 - rst_release_hcycle, sample_edge));
+    if (!write && op.resp == RESP_OKAY && op.rdata !== 32'(max_cols))
+      fail($sformatf("ROW_COLS read %0d at hclk edge %0d after rst_n, expected %0d", op.rdata, sample_edge, max_cols));
+    if (write && op.resp == RESP_ERROR && sample_edge > CORE_UP_HCYCLES)
+      fail($sformatf("ROW_COLS write refused at hclk edge %0d after rst_n", sample_edge));
+    if (write && op.resp == RESP_OKAY)
+      reg_row_cols = value;
+    foreach (follow_ops[i]) begin
+      ahb_wait(follow_ops[i]);
+      if (follow_ops[i].resp == RESP_OKAY)
+        served = 1'b1;
+      else if (served)
+        fail("ID read refused after rst_n, behind one that was served");
+    end
+    if (!served)
+      fail("no ID read served behind the first access after rst_n");
+    reg_expect(REG_ROW_COLS, 32'(reg_row_cols), 32'hFFFF_FFFF,
+               write ? "ROW_COLS after a write in the first hclk cycle" : "ROW_COLS after rst_n");
   endtask
 
   // hclk edges from the launch of an uncut ROW_COLS write to its response
@@ -1878,7 +2164,8 @@ module lnb_tb;
     set_row_cols(cols);
     load_gamma(0, cols);
 
-    // traffic carries on through fabric resets
+    // traffic carries on through fabric resets, a read in each first cycle
+    reset_case("fabric_reset_in_traffic");
     set_traffic(10, 40, 30, 30);
     queue_rows(6, cols, DATA_NORMAL);
     for (int i = 0; i < 5; i++) begin
@@ -1903,6 +2190,7 @@ module lnb_tb;
         ahb_do(after);
       end
     end
+    reset_case("fabric_reset_in_drain");
     wait_rows_done();
     drains_before = drains_done;
     reg_write(REG_CMD, CMD_DRAIN, RESP_OKAY, resp);
@@ -1912,8 +2200,37 @@ module lnb_tb;
     wait_drain_done(drains_before);
     reg_expect(REG_ROW_COLS, 32'(cols), 32'hFFFF_FFFF, "configuration kept through hresetn");
 
+    // writes in the first hclk cycle after hresetn, each seen in the core
+    reset_case("fabric_reset_first_write");
+    for (int i = 0; i < 4; i++) begin
+      after = new_op(1'b1, REG_GAMMA_IDX, 32'(rand_range(0, max_cols - 1)));
+      after.what              = "GAMMA_IDX write after hresetn";
+      after.expect_resp_known = 1'b1;
+      after.expect_resp       = RESP_OKAY;
+      fabric_reset_with_access(after);
+      reg_expect(REG_GAMMA_IDX, 32'(reg_gamma_idx), 32'hFFFF_FFFF, "GAMMA_IDX written after hresetn");
+    end
+    after = new_op(1'b1, REG_ROW_COLS, 32'(cols - COL_STEP));
+    after.what              = "ROW_COLS write after hresetn";
+    after.expect_resp_known = 1'b1;
+    after.expect_resp       = RESP_OKAY;
+    fabric_reset_with_access(after);
+    wait_ready();
+    reg_expect(REG_ROW_COLS, 32'(cols - COL_STEP), 32'hFFFF_FFFF, "ROW_COLS written after hresetn");
+    set_row_cols(cols);
+    queue_rows(2, cols, DATA_NORMAL);
+    wait_rows_done();
+    drains_before = drains_done;
+    after = new_op(1'b1, REG_CMD, CMD_DRAIN);
+    after.what              = "DRAIN write after hresetn";
+    after.expect_resp_known = 1'b1;
+    after.expect_resp       = RESP_OKAY;
+    fabric_reset_with_access(after);
+    wait_drain_done(drains_before);
+
     // hresetn sampled low at each edge of a write from its first data-phase edge:
     // dropped up to the edge that raises the request, written from then on
+    reset_case("fabric_reset_transfer_cycles");
     measure_write(transfer_hcycles, transfer_cycles);
     for (int k = 1; k <= transfer_hcycles + 1; k++) begin
       for (int target = 0; target < 2; target++) begin
@@ -1966,6 +2283,7 @@ module lnb_tb;
 
     // from random points of traffic
     for (int i = 0; i < 3; i++) begin
+      reset_case((i == 2) ? "both_reset_in_drain" : "both_reset_in_traffic");
       set_traffic(rand_range(0, 20), rand_range(0, 50), rand_range(0, 50), rand_range(0, 50));
       queue_rows(3, cols, DATA_NORMAL);
       wait_clk(rand_range(50, 500));
@@ -1990,9 +2308,13 @@ module lnb_tb;
       set_row_cols(cols);
     end
 
-    // both asserted at each hclk edge of a ROW_COLS write
+    // hresetn at each hclk edge of a ROW_COLS write, with rst_n in each
+    // clk cycle of that hclk cycle
+    reset_case("both_reset_transfer_cycles");
     measure_write(transfer_hcycles, transfer_cycles);
-    for (int k = 1; k < transfer_hcycles; k++) begin
+    for (int step = 0; step < 3 * (transfer_hcycles + 1); step++) begin
+      int k      = step / 3 + 1;
+      int offset = step % 3;
       value     = MIN_COLS + k * COL_STEP;
       op        = new_op(1'b1, REG_ROW_COLS, 32'(value));
       op.apply  = 1'b0;
@@ -2004,7 +2326,7 @@ module lnb_tb;
       ahb_queue.push_back(op);
       ahb_queue.push_back(after);
       @(fabric_reset_begin);
-      #0.1;
+      #(0.1 + clk_period * real'(offset));
       core_reset_with_access();
       ahb_wait(after);
       for (int i = 0; i < 100; i++) begin
@@ -2095,6 +2417,14 @@ module lnb_tb;
     end
     wait_rows_done();
     drain_step();
+
+    // x - mean cancelling to its low bits. The small xn is lost in dx and
+    // in the row sums, so each row is drained alone, where dy * xn shows it.
+    for (int i = 0; i < 4; i++) begin
+      queue_rows(1, cols, DATA_NEAR);
+      wait_rows_done();
+      drain_step();
+    end
 
     // range ends of the input pass: x - mean overflows or falls below the
     // normal range, and x * rstd rounds up into the next binade

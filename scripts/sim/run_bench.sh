@@ -3,14 +3,18 @@
 # run_bench.sh : build and run the top-level testbench with Verilator
 # ==============================================================================
 #
-# Usage: scripts/sim/run_bench.sh [--parts N] [--model] [--init random] [--seed N] [--jobs N] [RUN ...]
-#   --parts N      build a copy of the bench whose dut has NUM_PARTS = N
-#   --model        run only the hand-computed checks of the reference model
-#   --init random  start every run from random flop and memory contents
-#   --seed N       start state seed of every run with --init random, by
-#                  default a new one per run, printed with its verdict
-#   RUN            plusargs of one run as one string ("+test=random +seed=3"),
-#                  by default every entry of bench.plusargs in design.json
+# Usage: scripts/sim/run_bench.sh [--parts N] [--model] [--init random] [--seed N]
+#                                  [--random-starts N,N,...] [--out DIR] [--jobs N] [RUN ...]
+#   --parts N          build a copy of the bench whose dut has NUM_PARTS = N
+#   --model            run only the hand-computed checks of the reference model
+#   --init random      start every run from random flop and memory contents
+#   --seed N           start state seed of every run with --init random, by
+#                      default a new one per run, printed with its verdict
+#   --random-starts S  after the runs, each reset run again from the random
+#                      start state of every seed in the list S
+#   --out DIR          build and log folder instead of build/bench/...
+#   RUN                plusargs of one run as one string ("+test=random +seed=3"),
+#                      by default every entry of bench.plusargs in design.json
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
@@ -18,6 +22,8 @@ parts=""
 model_only=0
 init=zero
 init_seed=""
+out_dir=""
+random_starts=""
 jobs=2
 runs=()
 while [ $# -gt 0 ]; do
@@ -27,6 +33,8 @@ while [ $# -gt 0 ]; do
         --jobs)  jobs="$2"; shift 2 ;;
         --init)  init="$2"; shift 2 ;;
         --seed)  init_seed="$2"; shift 2 ;;
+        --out)   out_dir="$2"; shift 2 ;;
+        --random-starts) random_starts="$2"; shift 2 ;;
         *)       runs+=("$1"); shift ;;
     esac
 done
@@ -46,9 +54,14 @@ cell_files=(tb/lnb_sim_cells.sv)
 if [ ${#runs[@]} -eq 0 ]; then
     mapfile -t runs < <(jq -r '.bench.plusargs[]' "$design")
 fi
+if [ -n "$random_starts" ] && ! printf '%s\n' "${runs[@]}" | grep -q reset; then
+    echo "run_bench: no reset run to start from random state"
+    exit 1
+fi
 
 out=build/bench/default
 [ -z "$parts" ] || out=build/bench/parts$parts
+[ -z "$out_dir" ] || out=$out_dir
 mkdir -p "$out"
 
 # The variant compiles a copy of the bench with the parameter on its dut line
@@ -91,22 +104,43 @@ echo "run_bench: built in $(( $(date +%s) - start )) s (log $out/build.log)"
 # Runs
 # ------------------------------------------------------------------------------
 
+# Each entry runs from zero state when its start seed is empty
+queue_runs=()
+queue_seeds=()
+for run in "${runs[@]}"; do
+    queue_runs+=("$run")
+    if [ "$init" = random ]; then
+        queue_seeds+=("${init_seed:-$((RANDOM + 1))}")
+    else
+        queue_seeds+=("")
+    fi
+done
+for start_seed in ${random_starts//,/ }; do
+    for run in "${runs[@]}"; do
+        case "$run" in
+            *reset*) queue_runs+=("$run"); queue_seeds+=("$start_seed") ;;
+        esac
+    done
+done
+
 passed=0
 failed=0
 total_ms=0
-for run in "${runs[@]}"; do
+for index in "${!queue_runs[@]}"; do
+    run=${queue_runs[$index]}
+    start_seed=${queue_seeds[$index]}
     name=$(echo "$run" | sed -e 's/^+//' -e 's/ +/,/g')
-    log="$out/$name.log"
-    begin_ns=$(date +%s%N)
     start_note=""
-    # shellcheck disable=SC2086
-    if [ "$init" = random ]; then
-        start_seed=${init_seed:-$((RANDOM + 1))}
-        start_state=(+verilator+rand+reset+2 +verilator+seed+$start_seed)
+    if [ -n "$start_seed" ]; then
+        start_state=(+verilator+rand+reset+2 +verilator+seed+"$start_seed")
         start_note="init seed $start_seed "
+        name="$name,init=$start_seed"
     else
         start_state=(+verilator+rand+reset+0)
     fi
+    log="$out/$name.log"
+    begin_ns=$(date +%s%N)
+    # shellcheck disable=SC2086
     "$out/obj/$bench_top" $run "${start_state[@]}" +period_ns="$period_ns" >"$log" 2>&1
     status=$?
     ms=$(( ($(date +%s%N) - begin_ns) / 1000000 ))
