@@ -104,6 +104,16 @@ P1   serious   at eight partitions of the synthesized  NUM_PARTS 6 (about 331,00
                has about 433,000 placed instances      cycles, and its goal of 64 stays open
                against 222,000, and the 130 um         in the sign-off pending list
                outline fills to 63% at placement
+C1   serious   the stock tree spreads the top's        clock built by script: trunk along the  runs top-clock-1 and top-route-4, the
+               registers from 485 to 966 ps at SS,     strip, risers to a middle-channel       project's clock report at each stage,
+               which needs about 11,700 hold buffers   trunk, taps per node and band, clock    sign-off clocks check
+               and misses the port-register skew       gates copied per share, delay shared
+                                                       per node, partitions balanced to their
+                                                       views' insertion delay
+C2   moderate  nets to the north row, clock feeds      clock fed through risers in the         run top-clock-1 (router guides), run
+               included, are routed round the          channels, repair on global route        top-route-4
+               partitions, so placed estimates miss    parasitics ahead of detailed routing
+               them by up to 700 ps
 ===  ========  ======================================  ======================================  ==========================================
 
 --------------------

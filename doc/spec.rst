@@ -426,6 +426,46 @@ Clock gates are the kit cell ICGx2_ASAP7_75t_R behind the lnb_icg wrapper,
 with scan_en on the test enable. Pipeline stage groups are gated by their
 valid bits.
 
+8.1 Top clock structure
+=======================
+
+The top's clock tree is built by its own script rather than by the tree
+builder alone, because the stock tree spread the top's registers from 485 to
+966 ps at SS and needed about 11,700 hold buffers. clk enters at the south
+end of the west edge, beside rst_n. A root buffer there drives a trunk of
+BUFx16f buffers along the south strip, 12 um below the partitions' clock
+pins. The trunk nodes stand at each column of partition clock pins and half
+way between them, 96.8 um apart, so that every south partition is fed from a
+node straight below its pin.
+
+The global router takes no wire straight across a partition, so the middle
+channel is reached through the channels between the columns. A riser in
+each of the two channels feeds a trunk along the middle channel, and the
+north partitions, the registers and clock gates above the strip hang from
+it. Each partition's pin has a driver of its own beside it.
+
+Below the trunks, the ungated registers of each node form one tap in the
+strip and one above it, and the tree builder makes a local tree under each
+tap and under each clock gate. A clock gate whose registers reach more than
+three nodes, or lie both in the strip and above it, is copied beside each
+share of them, with the same enables. This applies to the column gate of the
+distributor, which has eight copies.
+
+The groups are then balanced with BUFx4 delay buffers, measured after each
+round, until every group's mean arrival at SS meets the latest one. The
+delay that all groups of a node need goes on a branch buffer that they
+share, so that it is common to their clock paths. A partition's group
+arrival is its pin's arrival plus the insertion delay of its timing view
+(265 ps at SS and 164 ps at FF), taken midway between its SS and FF errors,
+since the trunk's wires slow less than cells from SS to FF. After the tree,
+the top's two clk scan chains are stitched again leaf by leaf.
+
+The insertion delay of the top's registers is set by the farthest north
+partition. Its pin lies about 650 um of wire from the clk port, which takes
+about 460 ps at SS before the 265 ps inside the partition, so the top's
+registers sit at about 730 ps at SS rather than the 500 ps that a shorter
+trunk would allow. The figures of the routed top are given in section 17.
+
 ----------
 9. Resets
 ----------
@@ -755,3 +795,94 @@ South strip and west band                       41.58 um and 19.008 um
 Die outline                                     592.92 x 296.46 um
 ==============================================  ===============================
 
+
+-----------------
+18. Verification
+-----------------
+
+The testbench lnb_tb drives lnb_top through its ports only. It checks every
+dx beat, drain beat and register access against the reference model
+(lnb_ref_pkg), which follows section 2 bit for bit, and the port rules of
+Harpalyke-LNB interface. Its runs are the entries of bench.plusargs in the
+design file, selected by +test, and are listed in the following table.
+
+======================  ===========================================================================
+Run                     Content
+======================  ===========================================================================
+workload                sustained rows of the longest length, the activity window for power
+short                   sustained 512-column rows, ROW_COUNT reads, row buffer hazard, sparse beats
+random (seeds 1 and 2)  random row lengths, backpressure, statistics timing and DRAIN points
+gamma                   gamma loads with half-used words, single columns and the index wrap
+drain                   DRAIN mid-row, under dx_ready low, with no rows and across length changes
+config                  refused accesses, writes with a step open, random back-to-back transfers
+core_reset              rst_n alone
+fabric_reset            hresetn alone
+both_reset              rst_n and hresetn together
+special                 NaN, infinity, subnormal and overflow operands, x close to mean
+stats                   statistics ahead of their rows, during a drain and while invN is formed
+======================  ===========================================================================
+
+make bench builds the testbench with Verilator and runs every entry from
+zero state. It then runs core_reset, fabric_reset and both_reset again from
+random flop and memory contents for each of the start seeds 4, 8, 9 and 16
+(run_bench.sh --random-starts), and it fails if any run fails.
+
+18.1 Reset tests
+================
+
+Every reset that the testbench drives is held for exactly its minimum
+length of section 9, rst_n for 16 clk edges and hresetn for 4 hclk edges.
+The only longer one is rst_n asserted with the clock stopped. A monitor
+counts the edges of each reset. It fails a run that holds a reset for less
+than its minimum, or in which either reset is never held for exactly its
+minimum. Two checks apply in every run:
+
+1. in_ready, stat_ready, dx_valid and drain_valid fall with rst_n, in_ready
+   stays low through the clear pass, and stat_ready stays low for the first
+   three cycles after the release.
+2. A read whose address phase is sampled four or more hclk edges after the
+   release of rst_n, with no new rst_n before its response, must not get
+   ERROR.
+
+Each reset case prints its name in the run's log (lnb_tb: case NAME). The
+cases and their runs are given in the following table.
+
+============================  ============  ===================================================================
+Case                          Run           Test
+============================  ============  ===================================================================
+start_together                all others    both resets from the start state, together, and a read in the
+                                            first hclk cycle after hresetn, which gets ERROR under rst_n
+start_core_first              core_reset    rst_n alone from the start state, then hresetn alone, and a read
+                                            in the first hclk cycle after hresetn, which is served
+start_fabric_first            fabric_reset  hresetn alone from the start state, then rst_n alone, and a read
+                                            in the first hclk cycle after rst_n
+core_reset_in_row             core_reset    rst_n mid-row, inside a cycle with in_valid and in_ready high
+core_reset_in_apply           core_reset    rst_n while rows are applied under dx_ready stalls
+core_reset_in_drain           core_reset    rst_n a third of the way through a drain
+core_reset_first_beat         core_reset    rst_n mid-row, and a row and its statistics offered from the
+                                            first clk cycle after the release
+core_reset_first_access       core_reset    a ROW_COLS read or write sampled at hclk edge 1, 2, 3 or 4 after
+                                            rst_n, idle and in traffic, then ID reads back to back. A
+                                            refused write must leave ROW_COLS at its reset value.
+core_reset_then_drain         core_reset    rst_n in an open step, then DRAIN as early as the bridge takes it
+core_reset_transfer_cycles    core_reset    rst_n in each clk cycle of a ROW_COLS write, from its address
+                                            phase to one cycle after its response
+core_reset_gamma_cut          core_reset    rst_n in each clk cycle of a GAMMA_DATA write. The cut column is
+                                            written again, and every other column must keep its gamma.
+core_reset_late_clock         core_reset    rst_n asserted with clk stopped, then 16 clk edges
+fabric_reset_in_traffic       fabric_reset  hresetn five times in row traffic, each with an ID read in the
+                                            first hclk cycle after it
+fabric_reset_in_drain         fabric_reset  hresetn during a drain, configuration kept
+fabric_reset_first_write      fabric_reset  GAMMA_IDX, ROW_COLS and DRAIN writes in the first hclk cycle
+                                            after hresetn, each seen to take effect
+fabric_reset_transfer_cycles  fabric_reset  hresetn at each hclk edge of a ROW_COLS and of a GAMMA_IDX
+                                            write, dropped up to the request edge and written after it
+both_reset_in_traffic         both_reset    both resets at random points of row traffic, twice
+both_reset_in_drain           both_reset    both resets during a drain
+both_reset_transfer_cycles    both_reset    hresetn at each hclk edge of a ROW_COLS write, with rst_n 0, 1
+                                            or 2 clk cycles later in the same hclk cycle
+============================  ============  ===================================================================
+
+The start cases run from the random start states of make bench as well,
+so each reset is tested at its minimum length from a random start, alone
+and together.
