@@ -44,11 +44,43 @@ proc eco_electrical {} {
   return [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
 
+# ------------------------------------------------------------------------------
+# Early registers
+# ------------------------------------------------------------------------------
+
+# A register whose clock arrives more than 35 ps ahead of the mean at SS gets
+# delay buffers ahead of its clock pin, since the port budgets hold every
+# port register to within 5% of the period of the mean.
+set block  [ord::get_db_block]
+set before [eco_snapshot $block]
+set_global_routing_layer_adjustment $part_min_layer-$part_max_layer 0.25
+global_route -start_incremental
+set arrivals {}
+dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+  lappend arrivals [list $pin [expr {[dict get $corners ss] * 1e12}]]
+}
+set mean_arrival [expr {[tcl::mathop::+ {*}[lmap entry $arrivals {lindex $entry 1}]] / [llength $arrivals]}]
+set early 0
+foreach entry $arrivals {
+  lassign $entry pin arrival
+  if {$arrival >= $mean_arrival - 35.0} continue
+  set pads [expr {max(1, int(round(($mean_arrival - $arrival) / 22.0)))}]
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  for {set pad 0} {$pad < $pads} {incr pad} {
+    set net [get_full_name [get_nets -of_objects $pin]]
+    set buffer [insert_buffer -net $net -buffer_cell BUFx2_ASAP7_75t_L -load_pins [list $pin] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name clk_early_buf -net_name clk_early]
+    set pin [get_pins -of_objects $buffer -filter "name == A"]
+  }
+  puts [format "eco: %s clocked %.1f ps ahead of the mean, %d delay buffers" [get_full_name [lindex $entry 0]] [expr {$mean_arrival - $arrival}] $pads]
+  incr early
+}
+
 file delete [file join $reports 5_3_eco_drc.rpt]
 set hold [worst_slack -min]
 lassign [eco_electrical] slews caps
-puts [format "eco: hold %.1f ps, %d slew and %d load violations" $hold $slews $caps]
-if {$hold >= $target && $slews == 0 && $caps == 0} {
+puts [format "eco: hold %.1f ps, %d slew and %d load violations, %d early registers" $hold $slews $caps $early]
+if {$hold >= $target && $slews == 0 && $caps == 0 && $early == 0} {
   puts [format "eco: hold at least %.1f ps, nothing to repair" $target]
   file copy -force $routed $result
   exit
@@ -58,13 +90,8 @@ if {$hold >= $target && $slews == 0 && $caps == 0} {
 # Hold buffers
 # ------------------------------------------------------------------------------
 
-set block  [ord::get_db_block]
-set before [eco_snapshot $block]
-
 # Slew and load are repaired too, on the extracted parasitics, since the
 # touched nets are routed again anyway.
-set_global_routing_layer_adjustment $part_min_layer-$part_max_layer 0.25
-global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 if {$hold < $target} {
   repair_timing -hold -hold_margin $margin

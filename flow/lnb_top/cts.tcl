@@ -177,7 +177,9 @@ proc driven_net {input_pin} {
 
 # Every head is an input pin on clk that a trunk node drives: {node pin}
 set heads {}
+set upper_heads {}
 set partition_pins {}
+set trunk {}
 
 # Ungated registers are tapped at the nearest node, those in the strip apart
 # from those in the channels and the west band above it. Each tap has a tree
@@ -196,7 +198,11 @@ dict for {key members} $register_taps {
     set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
     set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
     set head [insert_clock_buffer $members $trunk_cell [list $x $y] clk_registers${node}_$band]
-    lappend heads [list $node $head]
+    if {$band eq "strip"} {
+        lappend heads [list $node $head]
+    } else {
+        lappend upper_heads [list $x $head]
+    }
     dict set register_groups registers${node}_$band [list $head [lmap pin $members {get_full_name $pin}]]
 }
 
@@ -205,27 +211,109 @@ set index 0
 foreach pin $gates {
     lassign [pin_location $pin] x y
     set head [insert_clock_buffer [list $pin] $feed_cell [list $x $y] clk_gate$index]
-    lappend heads [list [nearest_node $x] $head]
+    if {$y < $strip_top} {
+        lappend heads [list [nearest_node $x] $head]
+    } else {
+        lappend upper_heads [list $x $head]
+    }
     incr index
 }
 
-# South partitions take their clock from a driver just below the pin. North
-# ones from a driver in the middle channel, fed over the south partition from
-# a driver in the strip.
+# Each partition takes its clock from a driver beside its pin, in the strip
+# for the south row and in the middle channel for the north row.
 set partition_heads {}
 foreach pin $partitions {
     regexp {g_part\[(\d+)\]} [get_full_name $pin] -> number
     lassign [pin_location $pin] x y
-    set driver [list $x [expr {$strip_top - 1.5}]]
     if {$y < $strip_top + 1.0} {
-        set head [insert_clock_buffer [list $pin] $feed_cell $driver clk_part$number]
+        set head [insert_clock_buffer [list $pin] $feed_cell [list $x [expr {$strip_top - 1.5}]] clk_part$number]
+        lappend heads [list [nearest_node $x] $head]
     } else {
-        set channel_driver [insert_clock_buffer [list $pin] $feed_cell [list $x [expr {$y - 6.0}]] clk_part$number]
-        set head [insert_clock_buffer [list $channel_driver] $trunk_cell $driver clk_part${number}_hop]
+        set head [insert_clock_buffer [list $pin] $feed_cell [list $x [expr {$y - 6.0}]] clk_part$number]
+        lappend upper_heads [list $x $head]
     }
     dict set partition_heads $number [list $pin $head]
-    lappend heads [list [nearest_node $x] $head]
     lappend partition_pins $head
+}
+
+# ------------------------------------------------------------------------------
+# Middle channel trunks
+# ------------------------------------------------------------------------------
+
+# The global router takes no wire straight over a partition, so the clock
+# reaches the middle channel and the band above the strip through the
+# channels between columns. A riser in each channel feeds a trunk along the
+# middle channel, with nodes one trunk pitch apart each way, and each head
+# above the strip joins the nearest node of the nearest riser's trunk.
+set columns {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq "lnb_part"} {
+        set box [$inst getBBox]
+        lappend columns [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}]]
+        if {[$box yMin] > $strip_top * $dbu + 1} {
+            set north_row [expr {double([$box yMin]) / $dbu}]
+        }
+    }
+}
+set columns [lsort -unique -real -index 0 $columns]
+set risers {}
+for {set index 1} {$index < [llength $columns]} {incr index} {
+    lappend risers [expr {([lindex $columns [expr {$index - 1}] 1] + [lindex $columns $index 0]) / 2}]
+}
+set middle_y [expr {$north_row - 6.0}]
+
+set riser_heads {}
+foreach head $upper_heads {
+    lassign $head x pin
+    set best 0
+    for {set index 1} {$index < [llength $risers]} {incr index} {
+        if {abs($x - [lindex $risers $index]) < abs($x - [lindex $risers $best])} {
+            set best $index
+        }
+    }
+    dict lappend riser_heads $best $head
+}
+
+dict for {riser members} $riser_heads {
+    set riser_x [lindex $risers $riser]
+    set inner {}
+    foreach side {-1 1} {
+        set reach 0
+        foreach head $members {
+            set step [expr {int(round(([lindex $head 0] - $riser_x) / $node_pitch))}]
+            if {$step * $side > $reach} {
+                set reach [expr {$step * $side}]
+            }
+        }
+        set outer {}
+        for {set step $reach} {$step >= 1} {incr step -1} {
+            set loads $outer
+            foreach head $members {
+                lassign $head x pin
+                if {round(($x - $riser_x) / $node_pitch) == $side * $step} {
+                    lappend loads $pin
+                }
+            }
+            if {[llength $loads]} {
+                set x [expr {$riser_x + $side * $step * $node_pitch}]
+                set outer [list [insert_clock_buffer $loads $trunk_cell [list $x $middle_y] clk_middle${riser}_[expr {$side * $step}]]]
+                lappend trunk $outer
+            }
+        }
+        lappend inner {*}$outer
+    }
+    set loads $inner
+    foreach head $members {
+        lassign $head x pin
+        if {round(($x - $riser_x) / $node_pitch) == 0} {
+            lappend loads $pin
+        }
+    }
+    set top [insert_clock_buffer $loads $trunk_cell [list $riser_x $middle_y] clk_riser${riser}_top]
+    set middle [insert_clock_buffer [list $top] $trunk_cell [list $riser_x [expr {($trunk_y + $middle_y) / 2}]] clk_riser$riser]
+    lappend trunk $top $middle
+    lappend heads [list [nearest_node $riser_x] $middle]
+    lappend partition_pins $middle
 }
 
 # ------------------------------------------------------------------------------
@@ -236,7 +324,6 @@ foreach pin $partitions {
 # its register taps and clock gates, where the delay that those need beyond
 # the partitions' is shared. The root beside the port drives the westmost
 # node.
-set trunk {}
 set branches {}
 set outer {}
 for {set node [expr {[llength $nodes] - 1}]} {$node >= 0} {incr node -1} {
@@ -326,12 +413,16 @@ proc with_clones {head} {
 set groups {}
 dict for {name entry} $register_groups {
     lassign $entry head members
-    regexp {registers(\d+)_} $name -> node
+    regexp {registers(\d+)_(\w+)} $name -> node band
+    if {$band ne "strip"} {
+        set node {}
+    }
     dict set groups $name [list [with_clones $head] registers $members $node]
 }
 foreach pin $gates {
     set gate [get_full_name [get_cells -of_objects $pin]]
-    set node [nearest_node [lindex [pin_location $pin] 0]]
+    lassign [pin_location $pin] x y
+    set node [expr {$y < $strip_top ? [nearest_node $x] : {}}]
     dict set groups $gate [list [with_clones $pin] registers [dict get $gated_registers $gate] $node]
 }
 dict for {number entry} $partition_heads {

@@ -87,15 +87,44 @@ close $report
 puts [exec cat $build_dir/5_1_grt_regions.txt]
 
 # ------------------------------------------------------------------------------
-# Timing on global route parasitics
+# Repair on global route parasitics
 # ------------------------------------------------------------------------------
 
-# Repair inside an incremental global route stopped with GRT-0229 (an edge
-# usage of 65535 against a limit of 3400), so this stage only reports.
+# Nets that the router takes round the partitions are far longer than their
+# placed estimate, so slew, load and setup are repaired again here, with
+# the test enables held as func holds them, and hold in func and shift.
+# Each repair runs ahead of the incremental route that takes its changes in,
+# since a repair inside one stopped with GRT-0229.
+set test_enables [get_ports {scan_en test_mode}]
+set_case_analysis 0 $test_enables
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_tns
+
+repair_design -slew_margin 10 -cap_margin 10
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/5_1_grt_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -skip_last_gasp
+repair_timing -hold -hold_margin 0 -max_buffer_percent 20
+unset_case_analysis $test_enables
+set_case_analysis 1 $test_enables
+repair_timing -hold -hold_margin 0 -max_buffer_percent 20
+unset_case_analysis $test_enables
+set_case_analysis 0 $test_enables
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/5_1_grt_timing.rpt
+check_placement -verbose
+global_connect
+
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_design_area
+unset_case_analysis $test_enables
 
 save_stage 5_1_grt
