@@ -92,8 +92,10 @@ if {$hold >= $target && $slews == 0 && $caps == 0 && $early == 0} {
 
 # Slew and load are repaired too, on the extracted parasitics, since the
 # touched nets are routed again anyway.
+# Delay buffers on a clock pin take hold margin from the paths into that
+# register, so hold is repaired after them whatever the slack before.
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin
-if {$hold < $target} {
+if {$hold < $target || $early > 0} {
   repair_timing -hold -hold_margin $margin
 }
 lassign [eco_electrical] slews caps
