@@ -22,7 +22,9 @@ passed=()
 failed=()
 
 # Each step logs to build/signoff_steps/NAME.log. A failed step is reported
-# and the later ones still run, as long as their inputs exist.
+# and the later ones still run, as long as their inputs exist. The layout
+# steps keep going past a failed check, so that the views and GDS that the
+# next steps read are still made.
 step() {
     local name="$1"
     shift
@@ -52,14 +54,14 @@ signoff_step() {
 # ------------------------------------------------------------------------------
 
 step cells            make cells
-step part_layout      make part-layout part-corners
+step part_layout      make -k part-layout part-corners
 signoff_step part_signoff signoff/lnb_part.toml
 
 # ------------------------------------------------------------------------------
 # Top
 # ------------------------------------------------------------------------------
 
-step top_layout       make top-gds top-routed-picture top-final-cells top-final-check
+step top_layout       make -k top-gds top-routed-picture top-final-cells top-final-check
 signoff_step top_signoff signoff/lnb_top.toml
 
 # ------------------------------------------------------------------------------
@@ -70,6 +72,12 @@ step scan_shift       make check-scan-shift
 step four_state       make check-four-state
 step flat_timing      make check-flat-timing
 step clock_slew       make check-clock-slew
+
+# ------------------------------------------------------------------------------
+# Hand-off views of both levels
+# ------------------------------------------------------------------------------
+
+step handoff          make handoff
 
 # ------------------------------------------------------------------------------
 # Summary

@@ -20,9 +20,12 @@ if {[info exists ::env(TOP_ECO_EXTRACT)]} {
 }
 
 proc extract {stage} {
-    global build_dir
     exec env TOP_ECO_EXTRACT=$stage openroad -no_init -no_splash -exit -threads $::env(TOP_THREADS) \
         [info script] >@ stdout 2>@ stderr
+}
+
+proc annotate {stage} {
+    global build_dir
     foreach corner {ss ff} {
         read_spef -corner $corner $build_dir/$stage.spef
     }
@@ -44,9 +47,7 @@ extract 5_2_route
 load_stage 5_2_route {ss ff}
 set ::clock_tree_built 1
 read_sdc constraints/lnb_top.sdc
-foreach corner {ss ff} {
-    read_spef -corner $corner $build_dir/5_2_route.spef
-}
+annotate 5_2_route
 
 # Repair sees the test enables held as each sign-off mode holds them.
 set test_enables [get_ports {scan_en test_mode}]
@@ -101,6 +102,7 @@ for {set round 1} {$round <= 2} {incr round} {
     save_stage 5_3_eco_round$round
 
     extract 5_3_eco_round$round
+    annotate 5_3_eco_round$round
     lassign [eco_summary "round $round, extracted"] setup hold_ss hold_ff slews loads fanouts
     if {$slews + $loads + $fanouts == 0} {
         break
