@@ -556,22 +556,54 @@ proc chain_start {port} {
     }
 }
 
+# The next flop of a chain, through any buffers that repair put on the link
+proc chain_next {net} {
+    set queue [list $net]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[[$iterm getMTerm] getName] eq "SI"} {
+                return $inst
+            }
+            if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+                lappend queue [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+    return ""
+}
+
 proc chain_flops {start} {
     set flops {}
     set net $start
-    while {1} {
-        set next ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
-                set next [$iterm getInst]
-            }
-        }
-        if {$next eq ""} {
-            return $flops
-        }
+    while {[set next [chain_next $net]] ne ""} {
         lappend flops $next
         set net [[$next findITerm QN] getNet]
     }
+    return $flops
+}
+
+# Buffers left driving nothing once the links are stitched again
+proc remove_unloaded_buffers {} {
+    set removed 0
+    set found 1
+    while {$found} {
+        set found 0
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} continue
+            set net [[$inst findITerm Y] getNet]
+            if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} continue
+            odb::dbInst_destroy $inst
+            if {$net ne "NULL"} {
+                odb::dbNet_destroy $net
+            }
+            incr removed
+            set found 1
+        }
+    }
+    return $removed
 }
 
 proc clock_leaf {inst} {
@@ -609,6 +641,7 @@ foreach chain [list $first_chain [expr {$first_chain + 1}]] {
     scan_drive_port "scan_out\[$chain\]" $net
     puts [format "scan: chain %d stitched again by clock leaf, %d flops" $chain [llength $order]]
 }
+puts "scan: [remove_unloaded_buffers] buffers of the old links removed"
 estimate_parasitics -placement
 
 clock_report "clock tree, before repair"
