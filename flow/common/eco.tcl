@@ -41,3 +41,28 @@ proc eco_changed {block snapshot} {
   }
   return $changed
 }
+
+# A pin whose own old wire blocks every access point stops the router
+# (DRT-1231, seen on scan inputs beside untouched cells). Its instance's
+# nets lose their wires and the route starts again.
+proc eco_detailed_route {block report} {
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {
+      detailed_route -output_drc $report -droute_end_iter 64 -verbose 1
+    } message]} break
+    if {$attempt >= 3 || ![regexp {Pin (\S+)/\S+ does not have access point} $message -> blocked]} {
+      error $message
+    }
+    set blocked [string map {\\ {}} $blocked]
+    puts "eco: route attempt $attempt stopped at $blocked, its nets are routed again"
+    foreach iterm [[$block findInst $blocked] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  if {![design_is_routed]} {
+    error "nets left unrouted"
+  }
+}

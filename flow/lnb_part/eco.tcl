@@ -169,31 +169,7 @@ puts "eco: [dict size $touched] nets to reroute"
 global_route -end_incremental -allow_congestion \
   -congestion_report_file [file join $reports 5_3_eco_congestion.rpt]
 
-# A pin whose own old wire blocks every access point stops the router
-# (DRT-1231, seen on scan inputs beside untouched cells). Its instance's
-# nets lose their wires and the route starts again.
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {
-    detailed_route \
-      -output_drc [file join $reports 5_3_eco_drc.rpt] \
-      -droute_end_iter 64 \
-      -verbose 1
-  } message]} break
-  if {$attempt >= 3 || ![regexp {Pin (\S+)/\S+ does not have access point} $message -> blocked]} {
-    error $message
-  }
-  set blocked [string map {\\ {}} $blocked]
-  puts "eco: route attempt $attempt stopped at $blocked, its nets are routed again"
-  foreach iterm [[$block findInst $blocked] getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-}
-if {![design_is_routed]} {
-  error "nets left unrouted"
-}
+eco_detailed_route $block [file join $reports 5_3_eco_drc.rpt]
 
 report_design_area
 write_db $result

@@ -3,7 +3,7 @@
 # ==============================================================================
 
 source [file join [file dirname [info script]] load.tcl]
-part_load 5_3_eco.odb {ss}
+part_load 5_4_hold.odb {ss}
 
 # Plain fillers only, in each threshold flavour, since a gap takes the
 # flavour of its neighbours. Decap cells placed after routing can break the
