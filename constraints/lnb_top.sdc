@@ -2,16 +2,21 @@
 # lnb_top.sdc : lnb_top timing constraints, functional clocks
 # ==============================================================================
 
-# Times in ps, loads in fF. The mode files set their own periods and case
-# analysis, then read this file. Read alone, it is the flow's constraint set,
-# with scan_en and test_mode left free so that shift paths get hold repair.
+# Times in ps, loads in fF. The mode files set their case analysis, and the
+# shift mode its own periods, then read this file. Read alone, it is the
+# flow's constraint set, with scan_en and test_mode left free so that shift
+# paths get hold repair.
 
 # ------------------------------------------------------------------------------
 # Clocks
 # ------------------------------------------------------------------------------
 
-if {![info exists clk_period]}  { set clk_period  943 }
-if {![info exists hclk_period]} { set hclk_period 2500 }
+# The functional periods. The core reset and the crossings between the
+# clocks are bounded by one functional core period in every mode.
+set core_period   943
+set fabric_period 2500
+if {![info exists clk_period]}  { set clk_period  $core_period }
+if {![info exists hclk_period]} { set hclk_period $fabric_period }
 
 create_clock -name clk  -period $clk_period  [get_ports clk]
 create_clock -name hclk -period $hclk_period [get_ports hclk]
@@ -134,7 +139,7 @@ if {![info exists test_enables_held]} {
 # at once. Its paths are bounded to one core period, the output delay of those
 # four outputs included, and hold is not checked because assertion has no
 # clock edge. The flow buffers the net across the die to meet the bound.
-set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # ------------------------------------------------------------------------------
@@ -147,7 +152,7 @@ set_false_path -hold -from [get_ports rst_n]
 # the hold check. Ports keep their budgets against their own clock.
 set core_registers   [all_registers -clock clk]
 set fabric_registers [all_registers -clock hclk]
-set_max_delay $clk_period -ignore_clock_latency -from $core_registers   -to $fabric_registers
-set_max_delay $clk_period -ignore_clock_latency -from $fabric_registers -to $core_registers
+set_max_delay $core_period -ignore_clock_latency -from $core_registers   -to $fabric_registers
+set_max_delay $core_period -ignore_clock_latency -from $fabric_registers -to $core_registers
 set_false_path -hold -from $core_registers   -to $fabric_registers
 set_false_path -hold -from $fabric_registers -to $core_registers

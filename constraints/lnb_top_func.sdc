@@ -2,9 +2,6 @@
 # lnb_top_func.sdc : lnb_top functional mode
 # ==============================================================================
 
-set clk_period  943
-set hclk_period 2500
-
 # Scan and test are off in functional operation.
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]

@@ -4,8 +4,6 @@
 
 # The views keep the functional periods and leave scan_en and test_mode free,
 # as the flow does, so that they hold the arcs of the shift ports too.
-set clk_period  943
-set hclk_period 2500
 
 # write_timing_model counts the driving cell of each clock port into every
 # arc, and the chip's own cells drive these ports. The common file sets a

@@ -659,11 +659,13 @@ estimate_parasitics -placement
 # Repair: setup in func, hold in func and shift
 # ------------------------------------------------------------------------------
 
-# Repair sees the test enables held as each sign-off mode holds them, so it
-# does not chase test paths that no mode times.
+# Timing repair sees the test enables held as each sign-off mode holds them,
+# so it does not chase test paths that no mode times. Slew and load are
+# repaired with the enables free, since case analysis leaves their nets
+# out, and sign-off still holds their pins to the slew limit.
 set test_enables [get_ports {scan_en test_mode}]
-set_case_analysis 0 $test_enables
 repair_design
+set_case_analysis 0 $test_enables
 repair_timing -setup -skip_last_gasp
 repair_timing -hold -hold_margin 0 -max_buffer_percent 20
 unset_case_analysis $test_enables

@@ -91,17 +91,16 @@ puts [exec cat $build_dir/5_1_grt_regions.txt]
 # ------------------------------------------------------------------------------
 
 # Nets that the router takes round the partitions are far longer than their
-# placed estimate, so slew, load and setup are repaired again here, with
+# placed estimate, so slew and load are repaired again here, then setup with
 # the test enables held as func holds them, and hold in func and shift.
 # Each repair runs ahead of the incremental route that takes its changes in,
 # since a repair inside one stopped with GRT-0229.
 set test_enables [get_ports {scan_en test_mode}]
-set_case_analysis 0 $test_enables
 estimate_parasitics -global_routing
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 $test_enables
 report_worst_slack -max
 report_tns
-
-repair_design -slew_margin 10 -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/5_1_grt_design.rpt
