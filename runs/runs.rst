@@ -124,8 +124,39 @@ A dash means the stage was not reached.
      - 0
      - not run
      - \-
+   * - part-route-3
+     - lnb_part
+     - 978739a, with the last hold stage of 6f857c4
+     - GDS, whole sign-off (PASS)
+     - +29.9
+     - 0
+     - +7.0 (FF)
+     - 0
+     - 0
+     - 6,921
+   * - top-clock-1
+     - lnb_top
+     - b9e9d43 (trial runs on the views of part-route-2)
+     - global route
+     - +0.1
+     - 0
+     - +0.03 (SS)
+     - 0
+     - \-
+     - \-
+   * - top-route-4
+     - lnb_top
+     - 4470a01, with the ECO summary of 51a9acf
+     - GDS, whole sign-off (FAIL)
+     - -92.7
+     - -624
+     - -26.9 (FF)
+     - 0
+     - 30 (router, M6 shorts)
+     - 4,710
 
 Records of the runs are in the files beside this table. The sign-off runs
-of both levels are recorded in signoff-1.rst, the project's own checks in
-checks-1.rst, the mutation draws in mutants-1.rst and mutants-2.rst, and
-the drain and random-start study in drain-stress-1.rst.
+of both levels are recorded in signoff-1.rst and signoff-2.rst, the
+project's own checks in checks-1.rst and checks-2.rst, the mutation draws in
+mutants-1.rst to mutants-3.rst, the four-state trace in four-state-1.rst,
+and the drain and random-start study in drain-stress-1.rst.

@@ -10,38 +10,43 @@ later. FP32 gamma and beta gradient partials are kept over a step and
 drained at its end. It is hardened as two levels: the partition lnb_part
 (six copies) and the top lnb_top.
 
-![Routed top lnb_top with six partitions (run top-route-3)](runs/top-route-3.png)
+![Routed top lnb_top with six partitions (run top-route-4)](runs/top-route-4.png)
 
-The routed top (run top-route-3): six partitions in two rows of three, the
-stream pipeline in the south strip, AHB-Lite, resets and clock entry in the
-west band.
+The routed top (run top-route-4): six partitions in two rows of three, the
+stream pipeline and the clock trunk in the south strip, AHB-Lite and the
+resets in the west band, clk at the south end of the west edge.
 
 ## Status
 
-The RTL is frozen (Specification, section 17). The partition is signed off:
-`signoff run signoff/lnb_part.toml` ends in SIGNOFF PASS in both modes
-(run signoff-1). The top is routed, streamed to GDS and run through
-every check, and it is not signed off: its misses stand in signoff/pending
-with their figures.
+The RTL is frozen (Specification, section 17); the assertions' reset
+guards changed after the freeze, with no logic behind them. The partition
+is signed off: `signoff run signoff/lnb_part.toml` ends in SIGNOFF PASS in
+both modes (run signoff-2). The top is routed and streamed to GDS with a
+clock structure of its own (runs top-clock-1 and top-route-4), and it is
+not signed off: its misses stand in signoff/pending with their figures.
+No run of `make signoff` from an empty build folder has been made; the
+levels were built and judged step by step.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 27 checks | signoff-1 |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 21 checks pass; slack, electrical, clocks, ir and drc fail (pending) | signoff-1 |
-| Setup at SS, partition | 0 ps | +17.5 ps | signoff-1 |
-| Hold at FF, partition | 0 ps | +10.7 ps | signoff-1 |
-| Setup at SS, top | 0 ps | -456 ps (670 endpoints); flat timing -445 ps | signoff-1, checks-1 |
-| Hold at FF, top | 0 ps | -58 ps (178 endpoints); flat timing -58 ps | signoff-1, checks-1 |
-| Clock-pin slew at TT | at most 60 ps | 54.4 ps (partition), 104 ps at one top pin | signoff-1 |
-| Off-list instances | 0 | 0 at both levels | part-route-2, top-route-2 |
-| SLVT share, without fill, decap and taps | at most 28% | 6.2% (partition), 0.89% (top) | part-route-2, top-route-2 |
-| Partition utilization | 53% | 52.7% routed | part-route-2 |
-| Channels between partitions | at most 12 um | 11.988 um and 12.0 um | top-route-2 |
-| Static IR drop | 1.5% | 0.95% (partition), 1.556% (top, open) | signoff-1 |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks | signoff-2 |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 20 checks pass; slack, electrical, clocks, routing, lvs, sdc and levels fail (pending) | signoff-2 |
+| Setup at SS, partition | 0 ps | +29.9 ps | signoff-2 |
+| Hold, partition | 0 ps | +7.0 ps (FF) | signoff-2 |
+| Setup at SS, top | 0 ps | -92.7 ps (19 endpoints) | signoff-2 |
+| Hold, top | 0 ps | -26.9 ps at FF (55 endpoints), -20.2 ps at SS | signoff-2 |
+| Clock-pin slew at TT | at most 60 ps | 36.3 ps (partition), 130.6 ps at one top pin | signoff-2 |
+| Port-register skew, top | 5% of the period (47 ps) | 33.8 ps at most (FF) | signoff-2 |
+| Top registers' clock spread, 5% to 95% at SS | (design aim) | 25.8 ps, against about 200 ps with the stock tree | top-route-4 |
+| Off-list instances | 0 | 0 at both levels | part-route-3, top-route-4 |
+| SLVT share, without fill, decap and taps | at most 28% | 9.48% (partition), 0.73% (top) | part-route-3, top-route-4 |
+| Partition utilization | 53% | 53.1% routed (open) | part-route-3 |
+| Channels between partitions | at most 12 um | 11.988 um and 12.0 um | top-route-4 |
+| Static IR drop | 1.5% per level | 0.95% (partition), 0.43% (top) | signoff-2 |
 | Cycles per row of 512 columns per partition | at most 512 | 512 | bench, workload run |
 | Cycles per 512-column row | at most 86 | 86 at 6 partitions | bench, short run |
-| Mutants caught | 26 of 30, 14 of 20 | partition 28 of 30 and 15 of 20, top 28 of 30 and 20 of 20 | mutants-2 |
-| Coverage of lines and branches | 90% | 100% and 100% (partition), 99.6% and 99.7% (top) | signoff-1 |
+| Mutants caught | 26 of 30, 14 of 20 | partition 28 of 30 and 15 of 20, top 28 of 30 and 20 of 20 | signoff-2 |
+| Coverage of lines and branches | 90% | 100% and 97.6% (partition), 99.6% and 98.5% (top) | signoff-2 |
 
 The partition count is 6, the count nearest the planned chip size at the
 measured partition size (run synth-1): 42 SRAM macros, rows of 512 to
@@ -49,44 +54,38 @@ measured partition size (run synth-1): 42 SRAM macros, rows of 512 to
 
 ## Open items
 
-- The top fails sign-off (run signoff-1): setup -456 ps at SS and
-  hold -58 ps at FF, 292 pins over the slew limit, port-register skew of
-  144 ps against 47 ps, IR drop 1.556% against 1.5% and 6,536 V6 spacing
-  markers. Each stands in signoff/pending with its figure. The slew and the
-  worst setup paths come from ECO repeaters that drive hops across a
-  partition; two ways of upsizing them made timing worse
-  (runs top-route-2 and top-route-3). The committed top flow (widened
-  via pitch, the first pass's ECO repairs with a whole reroute) was run
-  from the floorplan to GDS with the final partition views and routed with
-  no violations, but it has not been run through sign-off, so the deck's
-  verdict on the via pitch and the timing of that database are not known
-  (run top-route-3).
-- The project's flat timing check fails with the top (setup -445 ps, hold
-  -58 ps, run checks-1), and its four-state check on the routed
-  netlists reads every control output unknown within about 1 us, most
-  likely from unwritten memory data through gate-level muxes; the RTL run
-  passes. Not investigated further.
-- `make signoff` rebuilds both levels from a clean checkout and runs both
-  sign-off runs and the project's checks. In this pass its steps were run
-  one by one on the build tree (run signoff-1 and later records), not
-  as one run from an empty build folder.
-- The top's tree builder gives registers a spread of about 200 ps (5th to
-  95th percentile at SS), which costs about 11,000 hold buffers and the
-  port-register skew (run top-route-2).
+- The top fails sign-off (run signoff-2): setup -92.7 ps at SS on the
+  broadcast of the row constants to the north partitions, whose nets the
+  router takes round the partitions; hold -26.9 ps at FF (55 endpoints);
+  145 pins over the slew limit, the worst the scan-enable pins of the
+  copied column clock gates (1.41 ns), which slew repair left out under
+  case analysis; one register clock pin at 130.6 ps at TT; one short
+  between VDD, VSS and a signal net over partition g_part[1] (the 30
+  router markers of run top-route-4). The SDC's crossing bound in shift
+  mode was 10 ns against the 943 ps limit. The slew repair and the SDC
+  were fixed after the run (commit 51a9acf) and not run again.
+- The top's ECO stage made timing worse on its first round (setup -240.5
+  ps and 267 slew pins after its reroute, against -92.6 ps and 145 before)
+  and was stopped in its second round; the signed database is the routed
+  one before the ECO (run top-route-4).
+- In run top-route-4 the top's first clk scan chain was cut when the
+  chains were stitched again by clock leaf (1,842 of 2,777 flops), so the
+  project's scan shift and floorplan checks fail on the top; the stitching
+  was fixed after the run (commit 915e6c3) and not run again.
+- The top's registers sit at about 740 ps of insertion delay at SS, set by
+  the farthest north partition's pin, about 650 um of wire from the clk
+  port. The tree needs about 2,000 hold buffers, about 450 of them on
+  input-port paths, against the aim of a few hundred (run top-clock-1).
+- The partition fills 53.1% of its core against 53% after the netlist grew
+  by 859 cells with the changed assertion guards; the outline is frozen
+  (signoff/pending, run part-route-3).
+- `make signoff` has not been run from an empty build folder, and release
+  1.0 is not declared.
 - Mutation survivors without a port-visible effect are listed in
-  run mutants-2, with the reason for each.
-- The bench run from a random start (`scripts/sim/run_bench.sh --init
-  random --seed N`) fails all twelve runs for about 3 seeds in 40, because
-  the assertions' reset guard can be set by a flop that starts low before
-  the reset has reached it. The fix lies in the frozen RTL files and waits
-  for the next RTL change (run drain-stress-1).
+  run mutants-3, with the reason for each.
 - The cause of an old drain failure at 8/9 rate with an 8-entry FIFO is not
   known; 480 drain stress runs at 6, 7 and 8 partitions pass on the present
   RTL (run drain-stress-1).
-- The hold, slew and reroute steps of the partition's and the top's ECO
-  stages repeat about 15 lines between flow/lnb_part/eco.tcl and
-  flow/lnb_top/eco.tcl. They move to a shared file with the next partition
-  run, since any change to the partition's stage script reruns it.
 
 ## Layout of the repository
 
@@ -124,12 +123,13 @@ run --early`. Other targets:
 
 | Target | Does |
 |---|---|
-| make bench | the testbench on the RTL, every run |
+| make bench | the testbench on the RTL, every run, and the reset runs again from four random start states |
 | make bench-parts | the testbench at 7 and 8 partitions |
 | make part-layout | lnb_part to GDS, views, pictures, cell list and floorplan check |
 | make top-gds | lnb_top to GDS (needs the partition's views and GDS) |
 | make signoff | both levels to GDS, both sign-off runs with --record, then the project's checks |
 | make checks | the project's own checks (scan shift, four-state, flat timing, clock slew) |
+| make handoff | the views of both levels, the cell-list script and reports, and a manifest, in build/handoff |
 | make checks-bad | each own check on a bad input, which must fail |
 
 Each flow stage reruns only when the content of its inputs changes.
