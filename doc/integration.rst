@@ -248,7 +248,9 @@ drain  drain_valid, drain_ready, drain_data[0] to [63],     67
 The other pins are placed on the west edge on M4 at a pitch of 1.008 um, in
 the order from south to north that the following table gives. rst_n is
 placed apart at the south end of the edge, nearest the four outputs that it
-forces low. The place of clk is given by the abstract (section 5).
+forces low, and clk beside it, where the top's clock trunk starts. The
+places are set in constraints/lnb_top_pins.tcl and given by the abstract
+(section 5).
 
 ============  =============================================================  =====
 Group         Pins, south to north                                           Count
@@ -289,9 +291,9 @@ following table shows. The drop of the chip grid above M9 is outside this
 budget.
 
 =========  ===================================  =====  =====================
-Level      Fed at                               Share  Measured (signoff-1)
+Level      Fed at                               Share  Measured (signoff-2)
 =========  ===================================  =====  =====================
-lnb_top    M9 pins to the partitions' M6 pins   1.5%   1.556%, open
+lnb_top    M9 pins to the partitions' M6 pins   1.5%   0.43%
 lnb_part   M6 pins to the cells                 1.5%   0.95%
 =========  ===================================  =====  =====================
 
@@ -327,13 +329,14 @@ of its own.
 Every instance comes from the approved cell list, which cell_list.py derives
 from the kit. The SLVT share that the chip's leakage budget sees is counted
 without fill, decap and tap cells, because those cells would dilute it. The
-figures of run checks-1 are given in the following table.
+figures of runs part-route-3 and top-route-4 are given in the following
+table.
 
 =========  ===========  ==========  =====
 Level      Off-list     SLVT share  Limit
 =========  ===========  ==========  =====
-lnb_part   0            6.2%        28%
-lnb_top    0            0.89%       28%
+lnb_part   0            9.48%       28%
+lnb_top    0            0.73%       28%
 =========  ===========  ==========  =====
 
 The share of the whole unit lies between the two figures. The reports of the

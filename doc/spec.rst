@@ -795,6 +795,31 @@ South strip and west band                       41.58 um and 19.008 um
 Die outline                                     592.92 x 296.46 um
 ==============================================  ===============================
 
+The assertions' reset guards changed after the freeze (commit 8702f67),
+because the bench from a random start state failed on them. They feed no
+logic, yet the partition's synthesized netlist came out 859 cells larger
+with the same flops, and the routed partition fills 53.1% of its core
+(run part-route-3).
+
+The top's clock, built as section 8.1 describes, measured as the following
+table shows in the sign-off run of the routed top (run signoff-2) and in
+the flow's own clock report after the tree (run top-route-4).
+
+==============================================  ===============================
+Item                                            Value
+==============================================  ===============================
+Mean register clock arrival, SS / TT / FF       709 / 539 / 440 ps (signoff-2)
+Register spread, 5% to 95%, SS / FF             25.8 / 39.5 ps (top-route-4)
+Port-register skew, SS / TT / FF                26.5 / 31.0 / 33.8 ps (signoff-2)
+Partition clock pins against their target, SS   within 21 ps (top-route-4)
+Hold buffers after the tree                     2,018 (top-route-4)
+==============================================  ===============================
+
+The top's M5 straps stand in pairs either side of the middle of each
+channel between columns, at a pitch of 5.376 um, 36 to the column pitch.
+The top's static IR drop is 0.43% of VDD and 0.40% of VSS against its 1.5%
+share (run signoff-2).
+
 
 -----------------
 18. Verification
