@@ -60,6 +60,18 @@ proc load_stage {stage {corners {ss}}} {
     restrict_cells
 }
 
+# Hold is repaired in func, as the caller holds the test enables, then in
+# shift, and the enables are left held low as func holds them.
+proc repair_hold_in_modes {margin buffer_percent} {
+    set test_enables [get_ports {scan_en test_mode}]
+    repair_timing -hold -hold_margin $margin -max_buffer_percent $buffer_percent
+    unset_case_analysis $test_enables
+    set_case_analysis 1 $test_enables
+    repair_timing -hold -hold_margin $margin -max_buffer_percent $buffer_percent
+    unset_case_analysis $test_enables
+    set_case_analysis 0 $test_enables
+}
+
 proc save_stage {stage} {
     global build_dir
     write_db $build_dir/$stage.odb

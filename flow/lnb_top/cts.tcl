@@ -667,12 +667,7 @@ set test_enables [get_ports {scan_en test_mode}]
 repair_design
 set_case_analysis 0 $test_enables
 repair_timing -setup -skip_last_gasp
-repair_timing -hold -hold_margin 0 -max_buffer_percent 20
-unset_case_analysis $test_enables
-set_case_analysis 1 $test_enables
-repair_timing -hold -hold_margin 0 -max_buffer_percent 20
-unset_case_analysis $test_enables
-set_case_analysis 0 $test_enables
+repair_hold_in_modes 0 20
 
 detailed_placement
 check_placement -verbose

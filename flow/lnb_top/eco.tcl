@@ -76,12 +76,7 @@ for {set round 1} {$round <= 2} {incr round} {
     repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 100
     set_case_analysis 0 $test_enables
     repair_timing -setup -skip_last_gasp -setup_margin 5
-    repair_timing -hold -hold_margin 8 -max_buffer_percent 10
-    unset_case_analysis $test_enables
-    set_case_analysis 1 $test_enables
-    repair_timing -hold -hold_margin 8 -max_buffer_percent 10
-    unset_case_analysis $test_enables
-    set_case_analysis 0 $test_enables
+    repair_hold_in_modes 8 10
     eco_summary "round $round, estimate"
 
     eco_legalize $block $before

@@ -107,12 +107,7 @@ global_route -end_incremental -allow_congestion -congestion_report_file $build_d
 
 estimate_parasitics -global_routing
 repair_timing -setup -skip_last_gasp
-repair_timing -hold -hold_margin 0 -max_buffer_percent 20
-unset_case_analysis $test_enables
-set_case_analysis 1 $test_enables
-repair_timing -hold -hold_margin 0 -max_buffer_percent 20
-unset_case_analysis $test_enables
-set_case_analysis 0 $test_enables
+repair_hold_in_modes 0 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/5_1_grt_timing.rpt
