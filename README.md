@@ -66,16 +66,19 @@ measured partition size (run synth-1): 42 SRAM macros, rows of 512 to
   were fixed after the run (commit 51a9acf) and not run again.
 - The top's ECO stage made timing worse on its first round (setup -240.5
   ps and 267 slew pins after its reroute, against -92.6 ps and 145 before)
-  and was stopped in its second round; the signed database is the routed
-  one before the ECO (run top-route-4).
+  and was stopped in its second round; sign-off judged the routed database
+  from before the ECO (run top-route-4).
 - In run top-route-4 the top's first clk scan chain was cut when the
   chains were stitched again by clock leaf (1,842 of 2,777 flops), so the
   project's scan shift and floorplan checks fail on the top; the stitching
   was fixed after the run (commit 915e6c3) and not run again.
-- The top's registers sit at about 740 ps of insertion delay at SS, set by
+- The top's registers sit at about 710 ps of insertion delay at SS, set by
   the farthest north partition's pin, about 650 um of wire from the clk
   port. The tree needs about 2,000 hold buffers, about 450 of them on
   input-port paths, against the aim of a few hundred (run top-clock-1).
+- The project's flat timing check fails on the same row-constant nets,
+  -223.5 ps setup at SS, and on the top's hold endpoints, -26.9 ps at FF
+  (run checks-2).
 - The partition fills 53.1% of its core against 53% after the netlist grew
   by 859 cells with the changed assertion guards; the outline is frozen
   (signoff/pending, run part-route-3).
