@@ -88,3 +88,14 @@ commit 915e6c3 after this run and not yet run again.
 
 The top flow was not run again from the clock tree after the scan fix, and
 no run of make signoff from an empty build folder was made.
+
+4. Rerun after the fixes
+------------------------
+
+The top was run again from synthesis with the fixes of 915e6c3, 51a9acf
+and 253ce89, up to global route: both clk chains were stitched whole
+(2,777 flops each), register spread 19.3 ps at SS, worst clock-pin slew
+35.9 ps, 2,163 hold buffers, setup -82.4 ps after repair at global route.
+On its global-route database the top's floorplan check passes and the scan
+shift check passes on all 27 chains. Detailed routing of this rerun was
+not finished.
