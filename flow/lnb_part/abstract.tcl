@@ -25,4 +25,30 @@ set ::sdc_no_driving_cell 1
 part_load final.odb $view
 read_spef [file join $abstract lnb_part_$view.spef]
 part_clock_report [file join $reports clock_$view.txt]
-write_timing_model -library_name lnb_part_$view -cell_name lnb_part [file join $abstract lnb_part_$view.lib]
+
+# The view's setup and hold at an input are single figures, whatever the slew
+# that the top brings to the pin. Setup is written for the slew budget of the
+# inputs and hold for a sharp edge, and each input pin of the view carries the
+# budget as its max_transition, so that the top's repair and sign-off hold
+# every partition input to it. Without the limit the top left 51 partition
+# inputs above 320 ps, up to 737 ps (run top-route-6), which the view did not
+# see and flat timing did (-122.1 ps of setup in release-1).
+set input_slew_budget 100
+set_input_transition -max $input_slew_budget [all_inputs -no_clocks]
+set_input_transition -min 0 [all_inputs -no_clocks]
+
+set view_file [file join $abstract lnb_part_$view.lib]
+write_timing_model -library_name lnb_part_$view -cell_name lnb_part $view_file
+
+set handle [open $view_file]
+set text [read $handle]
+close $handle
+set inputs [regsub -all {(\n(\s*)pin\("[^"]+"\) \{\n\s*direction : input;)} $text \
+              "\\1\n\\2  max_transition : $input_slew_budget;" text]
+if {$inputs == 0} {
+  error "abstract: no input pin found in $view_file"
+}
+set handle [open $view_file w]
+puts -nonewline $handle $text
+close $handle
+puts "abstract: max_transition $input_slew_budget ps on $inputs input pins of $view_file"

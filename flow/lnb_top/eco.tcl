@@ -236,7 +236,10 @@ for {set round 1} {$round <= 2} {incr round} {
     set_case_analysis 0 $test_enables
     repair_timing -setup -setup_margin 5 -skip_buffering -skip_gate_cloning -skip_buffer_removal \
         -skip_last_gasp
-    delay_hold_endpoints 5.0
+    # Flat timing reads hold about 5 ps worse than the partition's views where
+    # a partition launches (release-1: -1.4 ps flat at u_gather.slot_data_q[66]
+    # against at least +4.5 ps by the views), so the target keeps 10 ps.
+    delay_hold_endpoints 10.0
     eco_summary "round $round, estimate"
 
     eco_legalize $block $before
