@@ -104,6 +104,16 @@ would count the clock port's driving cell into every arc. A view holds no
 mode of its own. The same arcs serve func and shift, and the chip's
 constraints set the periods and hold scan_en and test_mode.
 
+A view's setup and hold at an input are single figures, whatever the slew
+at the pin. The partition's views are therefore written for an input slew
+budget of 100 ps: setup at 100 ps, hold at a sharp edge, and every input
+pin other than clk carries max_transition 100 ps. The top's repair and
+sign-off then hold each partition input to that slew. Without the limit
+the top of run top-route-6 left 51 partition inputs above 320 ps, up to
+737 ps, which the views did not see; flat timing did, with -122.1 ps of
+setup in release-1. The budget costs about 30 ps of each input's setup
+figure (row_mean[29] at SS: -100.2 ps before, -71.1 ps after).
+
 The top's views hold the arcs in the following table.
 
 ======================  ===================================================

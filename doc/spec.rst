@@ -655,6 +655,7 @@ Logic after an SRAM read, (913 - 1.1 x 218) * 0.95         about 640 ps
 AHB-Lite pin paths, 2,500 - 1,250 - 75                     1,175 ps
 Test ports, external delay each way                        100 ps
 Partition ports, top's share of the cycle                  600 ps
+Slew at a partition input, set by the partition's views    at most 100 ps
 Paths between clk and hclk, and from rst_n (max delay)     943 ps
 Hold uncertainty, at SS and FF                             8 ps
 Extra hold margin kept inside the partition                5 ps

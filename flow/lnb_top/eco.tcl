@@ -146,9 +146,15 @@ proc mend_slew {} {
     set resized 0
     set repeaters 0
     set drivers {}
+    set partition_pins {}
     foreach name [slew_violators] {
         set pin [get_pins -quiet $name]
         if {$pin eq ""} continue
+        if {[get_property $pin direction] eq "input" &&
+            [get_property [get_cells -of_objects $pin] ref_name] eq "lnb_part"} {
+            lappend partition_pins $pin
+            continue
+        }
         foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
             dict lappend drivers [get_full_name $driver] [list $driver $pin]
         }
@@ -173,7 +179,17 @@ proc mend_slew {} {
             incr repeaters
         }
     }
-    puts "eco: $resized slew drivers sized up, $repeaters repeaters added"
+    # A partition input holds the 100 ps budget of the partition's view, which
+    # a long wire misses whatever drives it. A buffer just outside the
+    # partition's south edge, under the pin, drives that pin alone.
+    foreach pin $partition_pins {
+        lassign [pin_location $pin] x y
+        insert_buffer -net [get_full_name [get_nets -of_objects $pin]] -buffer_cell BUFx4f_ASAP7_75t_R \
+            -load_pins [list $pin] -location [list $x [expr {$y - 1.0}]] \
+            -buffer_name slew_pin_buf -net_name slew_pin
+    }
+    puts "eco: $resized slew drivers sized up, $repeaters repeaters added,\
+        [llength $partition_pins] partition inputs buffered beside their pins"
 }
 
 # Hold endpoints under the target get delay buffers right ahead of their
@@ -227,7 +243,7 @@ proc delay_hold_endpoints {target} {
 # Each round is judged on the extraction of its own routing. Slew is mended
 # by sizing, setup by sizing and Vt only, and hold by buffers beside the
 # endpoints, so that no net of a met path moves.
-for {set round 1} {$round <= 2} {incr round} {
+for {set round 1} {$round <= 3} {incr round} {
     set before [eco_snapshot $block]
     global_route -start_incremental
 
