@@ -142,6 +142,53 @@ proc pin_location {pin} {
     lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
     list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]
 }
+# Partition outlines in um: no repeater can stand inside one.
+proc partition_boxes {} {
+    set boxes {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne "lnb_part"} continue
+        set box [$inst getBBox]
+        lappend boxes [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
+                           [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
+    }
+    return $boxes
+}
+proc inside_partition {boxes x y} {
+    foreach box $boxes {
+        lassign $box xl yl xh yh
+        if {$x > $xl && $x < $xh && $y > $yl && $y < $yh} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Half way along an L-shaped route from the driver to the load, on the L
+# whose corner and half-way point lie outside the partitions, the vertical
+# leg first. In run signoff-3 the straight line's middle fell inside a
+# partition, and the legalizer moved the repeater three quarters along a
+# 213 um route, where it cost 160 ps of setup.
+proc repeater_location {x0 y0 x1 y1} {
+    set boxes [partition_boxes]
+    set half [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / 2.0}]
+    foreach corner [list [list $x0 $y1] [list $x1 $y0]] {
+        lassign $corner xc yc
+        if {[inside_partition $boxes $xc $yc]} continue
+        set first [expr {abs($xc - $x0) + abs($yc - $y0)}]
+        if {$half <= $first} {
+            set t [expr {$first > 0 ? $half / $first : 0.0}]
+            set point [list [expr {$x0 + ($xc - $x0) * $t}] [expr {$y0 + ($yc - $y0) * $t}]]
+        } else {
+            set t [expr {($half - $first) / max(abs($x1 - $xc) + abs($y1 - $yc), 1e-3)}]
+            set point [list [expr {$xc + ($x1 - $xc) * $t}] [expr {$yc + ($y1 - $yc) * $t}]]
+        }
+        if {![inside_partition $boxes {*}$point]} {
+            return $point
+        }
+    }
+    list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]
+}
+
 proc mend_slew {} {
     set resized 0
     set repeaters 0
@@ -174,7 +221,7 @@ proc mend_slew {} {
             lassign [pin_location $driver] x0 y0
             lassign [pin_location $load] x1 y1
             insert_buffer -net [get_full_name [get_nets -of_objects $load]] -buffer_cell BUFx6f_ASAP7_75t_R \
-                -load_pins [list $load] -location [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]] \
+                -load_pins [list $load] -location [repeater_location $x0 $y0 $x1 $y1] \
                 -buffer_name slew_eco_buf -net_name slew_eco
             incr repeaters
         }
@@ -243,7 +290,7 @@ proc delay_hold_endpoints {target} {
 # Each round is judged on the extraction of its own routing. Slew is mended
 # by sizing, setup by sizing and Vt only, and hold by buffers beside the
 # endpoints, so that no net of a met path moves.
-for {set round 1} {$round <= 3} {incr round} {
+for {set round 1} {$round <= 4} {incr round} {
     set before [eco_snapshot $block]
     global_route -start_incremental
 
