@@ -825,7 +825,8 @@ Item                                            Value
 Mean register clock arrival, SS / TT / FF       694 / 526 / 428 ps (release-1)
 Register spread, 5% to 95%, SS / FF             25.8 / 39.5 ps (top-route-4)
 Port-register skew, worst corner                31.4 ps (release-1)
-Worst register clock-pin slew, TT               28.7 ps (release-1)
+Worst register clock-pin slew, TT               28.7 ps (release-1); 92.2 ps
+                                                in signoff-3, open
 Partition clock pins against their target, SS   within 21 ps (top-route-4)
 Hold buffers after the tree                     2,018 (top-route-4)
 ==============================================  ===============================
@@ -940,4 +941,14 @@ function checks, and fails on one pin over the slew limit, on two nets with
 wires on M8 and on the IR check's model of the partitions' current. The
 first two are fixed in the flow after the release, and the top routed again
 with the fixes (run top-route-6) leaves only the IR check open.
+
+After the release, flat timing was found to fail because the top brought
+partition inputs slews of up to 737 ps that the partition's views neither
+limited nor charged for. The views now carry an input slew budget of
+100 ps (section 14, and the integration notes' timing views). In run
+signoff-3, which built the views and the top again on the released
+partition, flat timing passes (+9.0 ps setup at SS, +6.5 ps hold at FF),
+and the top's sign-off fails on one pin at 330.2 ps against the 320 ps slew
+limit, on three register clock pins over 60 ps at TT (92.2 ps at worst),
+and on the IR check's model.
 

@@ -184,6 +184,16 @@ A dash means the stage was not reached.
      - 0
      - 0
      - 4,714
+   * - signoff-3
+     - lnb_top
+     - 3dec641, on release-1's partition
+     - GDS, whole sign-off (FAIL: 1 slew pin, clock-pin slew; IR tool row)
+     - +7.2
+     - 0
+     - +8.7 (TT)
+     - 0
+     - 0
+     - 4,822
    * - size-1
      - both
      - abc74f0
@@ -200,4 +210,5 @@ of both levels are recorded in signoff-1.rst and signoff-2.rst, the
 project's own checks in checks-1.rst and checks-2.rst, the mutation draws in
 mutants-1.rst to mutants-3.rst, the four-state trace in four-state-1.rst,
 the drain and random-start study in drain-stress-1.rst, and the closing run
-from an empty build folder in release-1.rst.
+from an empty build folder in release-1.rst, the partition's input slew
+budget and the top built again on it in signoff-3.rst.

@@ -22,44 +22,54 @@ edge.
 Release 1.0 is declared from the closing run release-1, a `make signoff`
 from an empty build folder (runs/release-1.rst). The partition lnb_part is
 signed off: SIGNOFF PASS in both modes, and with the release bars. The top
-lnb_top is **not signed off**. In release-1 its sign-off ended in SIGNOFF
-FAIL on one pin over the slew limit, two nets with short wires on M8 and the
-IR check. The first two were fixed in the flow, and the top routed again
-with the fixes (run top-route-6) ended in SIGNOFF OPEN: 29 checks pass, and
-the only open item is the IR check, whose model of the partitions' current
-this project holds to be wrong (a `tool:` row in signoff/pending). The
-released databases, GDS and views are release-1's. The next `make signoff`
-builds the top of top-route-6.
+lnb_top is **not signed off**.
+
+The latest run is signoff-3 (runs/signoff-3.rst): `make signoff` in the
+checkout of release-1 at commit 3dec641, with the partition's stages kept
+by their content signatures and the partition's views, the whole top, both
+sign-off runs and the project's checks made again. The partition's views
+now carry an input slew budget of 100 ps; without it the top had left
+partition inputs at up to 737 ps, which the views did not see and flat
+timing did. In signoff-3 flat timing passes (+9.0 ps setup at SS, +6.5 ps
+hold at FF), and the top's sign-off ends in SIGNOFF FAIL with 25 checks
+passing: one pin at 330.2 ps against the 320 ps slew limit, a register
+clock pin at 92.2 ps against 60 ps at TT, and the IR check, whose model of
+the partitions' current this project holds to be wrong (a `tool:` row in
+signoff/pending). The ECO was changed after the run for the slew pin
+(commit 09b6ad7, not yet run); the clock-pin slew is not mended. The
+released databases, GDS and views are release-1's.
 
 The RTL is frozen (Specification, section 17); the assertions' reset
 guards changed after the freeze, with no logic behind them.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 27 checks; 28 with --release | release-1 |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 20 checks pass; electrical (1 pin), routing (2 nets on M8), IR (tool model) | release-1 |
-| Sign-off, top, with the fixes | SIGNOFF PASS | SIGNOFF OPEN: 29 checks pass; open: IR (tool row) | top-route-6 |
-| Setup at SS | 0 ps | +29.9 ps (partition), +4.3 ps (top) | release-1 |
-| Hold | 0 ps | +7.0 ps (partition, FF), +4.5 ps (top, FF) | release-1 |
-| Clock-pin slew at TT | at most 60 ps | 36.3 ps (partition), 28.7 ps (top) | release-1 |
-| Port-register skew | 5% of the period (47 ps) | 33.8 ps (partition), 31.4 ps (top) | release-1 |
-| Top register clock arrival at SS | (design aim about 500 ps) | 693.5 ps | release-1 |
-| Slew at SS | at most 320 ps | one top pin at 358 ps (place9404/A); none in top-route-6 | release-1, top-route-6 |
-| Static IR drop | 1.5% per level | 0.95% (partition); top 6.14% by the tool's model, 0.33% at its own cells | release-1 |
-| Off-list instances | 0 | 0 at both levels | release-1 |
-| SLVT share, without fill, decap and taps | at most 28% | 9.48% (partition), 0.61% (top) | release-1 |
-| Partition utilization | 53% | 53.1% routed (open) | release-1 |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 27 checks; 28 with --release | release-1, signoff-3 |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass; electrical (1 pin), clocks (clock-pin slew), IR (tool model) | signoff-3 |
+| Sign-off, top, released | SIGNOFF PASS | SIGNOFF FAIL: 20 checks pass; electrical (1 pin), routing (2 nets on M8), IR (tool model) | release-1 |
+| Setup at SS | 0 ps | +29.9 ps (partition), +7.2 ps (top) | signoff-3 |
+| Hold | 0 ps | +7.0 ps (partition, FF), +8.7 ps (top, TT; +8.9 ps at FF) | signoff-3 |
+| Clock-pin slew at TT | at most 60 ps | 36.3 ps (partition); top 92.2 ps at u_drain.drn_valid[4], 3 pins over | signoff-3 |
+| Port-register skew | 5% of the period (47 ps) | 33.8 ps (partition), 30.5 ps (top) | signoff-3 |
+| Top register clock arrival at SS | (design aim about 500 ps) | 701.3 ps | signoff-3 |
+| Slew at SS | at most 320 ps | one top pin at 330.2 ps (place14134/A) | signoff-3 |
+| Slew at a partition input | at most 100 ps (the partition's views) | within 100 ps at every input | signoff-3 |
+| Static IR drop | 1.5% per level | 0.95% (partition); top 6.14% by the tool's model (signoff-3), 0.33% at its own cells (release-1) | release-1, signoff-3 |
+| Off-list instances | 0 | 0 at both levels | signoff-3 |
+| SLVT share, without fill, decap and taps | at most 28% | 9.48% (partition), 1.33% (top) | signoff-3 |
+| Partition utilization | 53% | 53.1% routed (open) | release-1, signoff-3 |
 | Channels between partitions | at most 12 um | 11.988 um and 12.0 um | release-1 |
-| Power on the workload window | (reported) | 83.6 mW per partition, 517.6 mW for the top with six partitions | release-1 |
-| Cycles per row of 512 columns per partition | at most 512 | 512 | release-1, workload run |
-| Cycles per 512-column row | at most 86 | 86 at 6 partitions | release-1, short run |
-| Mutants caught | 26 of 30, 14 of 20 | 28 of 30 at both levels; control 15 of 20 (partition), 20 of 20 (top) | release-1 |
-| Coverage of lines and branches | 90% | 100% and 97.6% (partition), 99.6% and 98.5% (top) | release-1 |
-| Own checks | pass | scan shift and four-state pass; flat timing fails (-122.1 ps setup, -1.4 ps hold); floorplan checks fail on partition utilization and on the top's M8 wires | release-1 |
+| Power on the workload window | (reported) | 83.6 mW per partition, 517.7 mW for the top with six partitions | signoff-3 |
+| Cycles per row of 512 columns per partition | at most 512 | 512 | signoff-3, workload run |
+| Cycles per 512-column row | at most 86 | 86 at 6 partitions | signoff-3, short run |
+| Mutants caught | 26 of 30, 14 of 20 | 28 of 30 at both levels; control 15 of 20 (partition), 20 of 20 (top) | signoff-3 |
+| Coverage of lines and branches | 90% | 100% and 97.6% (partition), 99.6% and 98.5% (top) | signoff-3 |
+| Own checks | pass | scan shift, four-state and flat timing pass; floorplan check of the partition fails on utilization | signoff-3 |
 
-The figures above are from the closing run release-1 at commit ee20c53
-(started at abc74f0, see its record), except the rows that name
-top-route-6 (flow of commit 7e56b6b). The partition count is 6, the count
+The figures above are from run signoff-3 at commit 3dec641, whose
+partition is release-1's (the same database, kept by its content
+signatures), and from the closing run release-1 at commit ee20c53 where a
+row names it. The partition count is 6, the count
 nearest the planned chip size at the measured partition size (run
 synth-1): 42 SRAM macros, rows of 512 to 3,072 columns.
 
@@ -67,25 +77,28 @@ synth-1): 42 SRAM macros, rows of 512 to 3,072 columns.
 
 Each miss has a row in signoff/pending with its figure and cause.
 
+- The top of signoff-3 has one pin over the slew limit (place14134/A,
+  330.2 ps): the far load, 180 um away, of a net whose driver is already a
+  BUFx16f; the ECO's third and last round sized the driver up. The ECO now
+  runs up to four rounds and places a half-way repeater along the route,
+  outside the partitions (commit 09b6ad7); no flow has run with it yet.
+- The top of signoff-3 has three register clock pins over the 60 ps limit
+  at TT, the worst 92.2 ps at u_drain.drn_valid[4]: placement put that
+  register in the channel under g_part[4]'s pin, and one leaf net of the
+  tree spans 64 um of the channels. The tree stage's report showed 88.8 ps,
+  but no stage holds the tree to the limit. Not mended.
 - The released top (release-1) has one pin over the slew limit
-  (place9404/A, 358 ps) and two nets with wires on M8, which the project's
-  floorplan check of the top also finds. Both were fixed in the flow (commit
-  7e56b6b) and pass in run top-route-6, whose database is not the released
-  one and has no hand-off views.
+  (place9404/A, 358 ps) and two nets with wires on M8; both were fixed in
+  the flow (commit 7e56b6b).
 - Top IR drop: the check draws each partition's 83.6 mW at one node at its
   centre, so the partition's whole current runs along its own M6 pin
   straps into that point (6.14% on VDD, 5.65% on VSS, the same in both
   rows). The top's own cells see at most 0.33% and 0.38% in the same
   analysis. This is held to be the tool's model, not the grid, and stands
   as a `tool:` row; no own IR check stands in, and the figure of the top's
-  own cells is read from the sign-off's own voltage file.
-- Flat timing fails: -122.1 ps setup at SS on the row constants into the
-  north partitions (g_part[3]), and -1.4 ps hold at FF at one top register.
-  The partition's Liberty view gives its row-constant inputs a scalar setup
-  and 0.81 fF, while in the flat netlist the top's BUFx16f drives the
-  partition's long input net as well (56 fF), so the view-based sign-off
-  passes where the flat netlist does not.
-- The top's registers sit at about 694 ps of clock insertion delay at SS,
+  own cells is read from the sign-off's own voltage file. Tried again in
+  signoff-3 with the same result.
+- The top's registers sit at about 701 ps of clock insertion delay at SS,
   set by the farthest north partition, against the aim of about 500 ps.
 - The partition fills 53.1% of its core against 53% after the netlist grew
   by 859 cells with the changed assertion guards; the outline is frozen.
