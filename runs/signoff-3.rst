@@ -296,3 +296,9 @@ row stays under its tool reason in the pending list.
   with one long leaf net.
 - The IR check's model of the partitions' current (tool row).
 - The partition's utilization, 53.1% against 53% (unchanged partition).
+
+The pending rows for the slew pin and the clock-pin slew were written after
+the run. ``signoff run signoff/lnb_top.toml --only electrical,clocks
+--out build/signoff_pending_check`` on the same database at commit
+173a8e2 read both checks as OPEN under them (SIGNOFF PARTIAL, as any run
+with --only); no whole sign-off run was made with them.
