@@ -445,12 +445,19 @@ each of the two channels feeds a trunk along the middle channel, and the
 north partitions, the registers and clock gates above the strip hang from
 it. Each partition's pin has a driver of its own beside it.
 
-Below the trunks, the ungated registers of each node form one tap in the
-strip and one above it, and the tree builder makes a local tree under each
-tap and under each clock gate. A clock gate whose registers reach more than
-three nodes, or lie both in the strip and above it, is copied beside each
-share of them, with the same enables. This applies to the column gate of the
-distributor, which has eight copies.
+Below the trunks, the ungated registers of each node form one tap for each
+area outside the partitions that they lie in: the strip, the west band, the
+middle channel, and each channel between the columns. The tree builder makes
+a local tree under each tap and under each clock gate. In signoff-3 the taps
+were only one in the strip and one above it, so one local tree took
+registers of the middle channel and of a channel between columns; a leaf net
+over 64 um of the channels gave a register's clock pin 92.2 ps of slew at TT
+against the 60 ps limit. A clock gate whose registers reach more than three
+nodes, or lie in more than one area, is copied beside each share of them,
+with the same enables. This applies to the column gate of the distributor.
+The tree's repair runs in a session of its own on the saved tree, since
+repair_design stopped on a segmentation fault in the session that had built
+the tree through the database, and ran clean on the saved tree.
 
 The groups are then balanced with BUFx4 delay buffers, measured after each
 round, until every group's mean arrival at SS meets the latest one. The
@@ -459,7 +466,7 @@ share, so that it is common to their clock paths. A partition's group
 arrival is its pin's arrival plus the insertion delay of its timing view
 (265 ps at SS and 164 ps at FF), taken midway between its SS and FF errors,
 since the trunk's wires slow less than cells from SS to FF. After the tree,
-the top's two clk scan chains are stitched again leaf by leaf.
+the top's two clk scan chains are stitched again leaf by leaf (section 10).
 
 The insertion delay of the top's registers is set by the farthest north
 partition. Its pin lies about 650 um of wire from the clk port, which takes
@@ -520,7 +527,18 @@ section 6.
 --------
 
 Scan uses mux-D scan flops in chains of one clock domain each, as the
-following table shows. Chains are stitched by location in the flow.
+following table shows. Chains are stitched by location at placement. After
+the clock tree, the partition's four chains and the top's two clk chains are
+stitched again leaf by leaf: each chain keeps its flops and ports, and walks
+from each flop to the nearest one left on its clock leaf, then to the
+nearest leaf. A hop between two leaves carries their skew into its hold, and
+in release-1 about 4,300 of the partition's 5,838 hold buffers stood on scan
+shift paths. Run scan-leaf-1 stitched release-1's placed partition again by
+leaf: repair then added 4,349 hold buffers in place of 5,692, and the placed
+area fell from 11,277 to 11,179 um2. A first walk there sorted the leaves by
+position; its long hops loaded the flops' functional outputs and cost one
+path 42 ps of setup at SS before repair, where the nearest-leaf walk left it
+at +0.9 ps.
 
 ==========  =====  =========================================
 Level       Clock  Chains

@@ -194,6 +194,26 @@ A dash means the stage was not reached.
      - 0
      - 0
      - 4,822
+   * - scan-leaf-1
+     - lnb_part
+     - e7b5de0 and the chains by leaf, on release-1's placement
+     - repair after the tree
+     - +25.1
+     - 0
+     - +19.8 (FF)
+     - \-
+     - \-
+     - 11,179 (with macros)
+   * - top-clock-2
+     - lnb_top
+     - e7b5de0 and the taps by area, on signoff-3's placement
+     - repair after the tree
+     - +0.1
+     - 0
+     - -0.7 (1 endpoint)
+     - \-
+     - \-
+     - \-
    * - size-1
      - both
      - abc74f0
@@ -211,4 +231,6 @@ project's own checks in checks-1.rst and checks-2.rst, the mutation draws in
 mutants-1.rst to mutants-3.rst, the four-state trace in four-state-1.rst,
 the drain and random-start study in drain-stress-1.rst, and the closing run
 from an empty build folder in release-1.rst, the partition's input slew
-budget and the top built again on it in signoff-3.rst.
+budget and the top built again on it in signoff-3.rst, the partition's
+chains stitched by clock leaf in scan-leaf-1.rst and the top's clock taps by
+area in top-clock-2.rst.

@@ -183,3 +183,157 @@ proc scan_stitch {chains scan_in scan_out {band 5.4}} {
     puts "scan: chain $chain has [llength $members] flops"
   }
 }
+
+# ------------------------------------------------------------------------------
+# Chains by clock leaf, after the tree
+# ------------------------------------------------------------------------------
+
+# The net that feeds a chain's first scan input, through any port buffers
+proc scan_chain_start {port} {
+  set net [[[ord::get_db_block] findBTerm $port] getNet]
+  while {1} {
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
+        return $net
+      }
+      if {[$iterm isInputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+        set next [[[$iterm getInst] findITerm Y] getNet]
+      }
+    }
+    if {$next eq ""} {
+      error "scan: no scan input found after $port"
+    }
+    set net $next
+  }
+}
+
+# The next flop of a chain, through any buffers that repair put on the link
+proc scan_chain_next {net} {
+  set queue [list $net]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        return $inst
+      }
+      if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        lappend queue [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return ""
+}
+
+proc scan_chain_flops {start} {
+  set flops {}
+  set net $start
+  while {[set next [scan_chain_next $net]] ne ""} {
+    lappend flops $next
+    set net [[$next findITerm QN] getNet]
+  }
+  return $flops
+}
+
+# Buffers left driving nothing once the links are stitched again
+proc scan_remove_unloaded_buffers {} {
+  set removed 0
+  set found 1
+  while {$found} {
+    set found 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} continue
+      set net [[$inst findITerm Y] getNet]
+      if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} continue
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL"} {
+        odb::dbNet_destroy $net
+      }
+      incr removed
+      set found 1
+    }
+  }
+  return $removed
+}
+
+proc scan_clock_leaf {inst} {
+  foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  error "scan: [$inst getName] has no clock driver"
+}
+
+# Stitch chain N again leaf by leaf, so that a shift path leaves its clock
+# leaf only once: a hop between two leaves carries their skew into its hold.
+# The walk goes from each flop to the nearest one left in its leaf, and from
+# a leaf's last flop to the nearest leaf, since a long hop loads the flop's
+# functional output (sorting the leaves by position cost a partition path
+# 42 ps of setup at SS). The chain keeps its flops and ports, and no chain
+# ends on a synchronizer's first stage.
+proc scan_distance {a b} {
+  expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+proc scan_nearest {point entries} {
+  set best 0
+  set best_distance Inf
+  set index 0
+  foreach entry $entries {
+    set distance [scan_distance $point $entry]
+    if {$distance < $best_distance} {
+      set best $index
+      set best_distance $distance
+    }
+    incr index
+  }
+  return $best
+}
+
+proc scan_restitch_by_leaf {chain} {
+  set start [scan_chain_start scan_in\[$chain\]]
+  set flops [scan_chain_flops $start]
+  set leaves {}
+  foreach inst $flops {
+    lassign [scan_flop_centre $inst] x y
+    dict lappend leaves [[scan_clock_leaf $inst] getName] [list $x $y $inst]
+  }
+  lassign [scan_flop_centre [lindex $flops 0]] x y
+  set point [list $x $y]
+  set order {}
+  while {[dict size $leaves]} {
+    set best_leaf ""
+    set best_distance Inf
+    dict for {leaf entries} $leaves {
+      set distance [scan_distance $point [lindex $entries [scan_nearest $point $entries]]]
+      if {$distance < $best_distance} {
+        set best_leaf $leaf
+        set best_distance $distance
+      }
+    }
+    set entries [dict get $leaves $best_leaf]
+    dict unset leaves $best_leaf
+    while {[llength $entries]} {
+      set index [scan_nearest $point $entries]
+      set entry [lindex $entries $index]
+      set entries [lreplace $entries $index $index]
+      lappend order [lindex $entry 2]
+      set point [lrange $entry 0 1]
+    }
+  }
+  if {[regexp {_sync\.stage1} [[lindex $order end] getName]]} {
+    set order [linsert [lrange $order 0 end-1] 0 [lindex $order end]]
+  }
+  set net $start
+  foreach inst $order {
+    set si [$inst findITerm SI]
+    $si disconnect
+    $si connect $net
+    set net [scan_net_of [$inst findITerm QN]]
+  }
+  scan_drive_port "scan_out\[$chain\]" $net
+  puts [format "scan: chain %d stitched again by clock leaf, %d flops" $chain [llength $order]]
+}

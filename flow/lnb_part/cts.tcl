@@ -360,6 +360,19 @@ foreach net [clock_nets $entry_net] {
 }
 puts "clock: $copies driver copies on long branch nets"
 
+# ------------------------------------------------------------------------------
+# Scan chains by clock leaf
+# ------------------------------------------------------------------------------
+
+# Chains were stitched by position at placement. Hops between clock leaves
+# carry the leaves' skew into their hold, and in release-1 about 4,300 of the
+# 5,838 hold buffers stood on scan shift paths, 2.4% of the core's area.
+source [file join $flow_dir .. common scan.tcl]
+for {set chain 0} {$chain < [llength [get_ports scan_in[*]]]} {incr chain} {
+  scan_restitch_by_leaf $chain
+}
+puts "scan: [scan_remove_unloaded_buffers] buffers of the old links removed"
+
 global_connect
 
 # ------------------------------------------------------------------------------

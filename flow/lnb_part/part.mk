@@ -142,7 +142,7 @@ part-floorplan-check-test: $(PART_BUILD)/3_place.odb
 # Clock tree, repair, routing and fill
 # ------------------------------------------------------------------------------
 
-PART_LATE   = flow/lnb_part/load.tcl flow/lnb_part/outline.tcl flow/common/eco.tcl $(PART_COMMON) \
+PART_LATE   = flow/lnb_part/load.tcl flow/lnb_part/outline.tcl flow/common/eco.tcl flow/common/scan.tcl $(PART_COMMON) \
               constraints/lnb_part_func.sdc constraints/lnb_part_ports.sdc
 PART_STAGES = cts:3_place:4_1_cts repair:4_1_cts:4_2_repair grt:4_2_repair:5_1_grt \
               route:5_1_grt:5_2_route eco:5_2_route:5_3_eco hold:5_3_eco:5_4_hold \

@@ -6,6 +6,48 @@ source flow/lnb_top/common.tcl
 source flow/lnb_top/clock_report.tcl
 source flow/lnb_part/clock.tcl
 source flow/common/scan.tcl
+
+# The repair runs in a session of its own on the saved tree: in the session
+# that built the tree through the database, repair_design stopped on a
+# segmentation fault, and on the saved tree it ran clean.
+if {[info exists ::env(TOP_CTS_REPAIR)]} {
+    load_stage 4_cts_tree {ss ff}
+    set_routing_layers -signal M2-M7 -clock M4-M7
+    set_global_routing_layer_adjustment M2-M7 0.25
+
+    # Propagated clocks and port budgets
+
+    set ::clock_tree_built 1
+    read_sdc constraints/lnb_top.sdc
+    estimate_parasitics -placement
+
+    # Repair: setup in func, hold in func and shift
+
+    # Timing repair sees the test enables held as each sign-off mode holds them,
+    # so it does not chase test paths that no mode times. Slew and load are
+    # repaired with the enables free, since case analysis leaves their nets
+    # out, and sign-off still holds their pins to the slew limit.
+    set test_enables [get_ports {scan_en test_mode}]
+    repair_design
+    set_case_analysis 0 $test_enables
+    repair_timing -setup -skip_last_gasp
+    repair_hold_in_modes 0 20
+
+    detailed_placement
+    check_placement -verbose
+    global_connect
+
+    estimate_parasitics -placement
+    clock_report "clock tree, after repair"
+    report_worst_slack -max
+    report_worst_slack -min
+    report_tns
+    report_design_area
+
+    save_stage 4_cts
+    exit
+}
+
 load_stage 3_place {ss ff}
 
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -72,6 +114,61 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 set trunk_y [expr {$strip_top - 12.0}]
 
+# The partitions' columns, the channels between them, and the middle channel
+# between the rows, which begins at the south row's north edge.
+set partition_columns {}
+set south_row_top 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq "lnb_part"} {
+        set box [$inst getBBox]
+        lappend partition_columns [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}]]
+        if {[$box yMin] > $strip_top * $dbu + 1} {
+            set north_row [expr {double([$box yMin]) / $dbu}]
+        } else {
+            set south_row_top [expr {max($south_row_top, double([$box yMax]) / $dbu)}]
+        }
+    }
+}
+set partition_columns [lsort -unique -real -index 0 $partition_columns]
+set risers {}
+for {set index 1} {$index < [llength $partition_columns]} {incr index} {
+    lappend risers [expr {([lindex $partition_columns [expr {$index - 1}] 1] + [lindex $partition_columns $index 0]) / 2}]
+}
+
+# The index of the value nearest to x in a list
+proc nearest_index {x values} {
+    set best 0
+    for {set index 1} {$index < [llength $values]} {incr index} {
+        if {abs($x - [lindex $values $index]) < abs($x - [lindex $values $best])} {
+            set best $index
+        }
+    }
+    return $best
+}
+
+proc nearest_riser {x} {
+    nearest_index $x $::risers
+}
+
+# The area of a sink outside the partitions: the strip, the west band, the
+# middle channel, or one of the channels between columns. Each area's sinks
+# get trees of their own: in signoff-3 one tree took registers of the middle
+# channel and of a channel between columns alike, and a leaf net over 64 um
+# of the channels gave a register clock pin 92 ps of slew at TT.
+proc sink_area {x y} {
+    global strip_top array_west array_east south_row_top
+    if {$y < $strip_top} {
+        return strip
+    } elseif {$x < $array_west} {
+        return west
+    } elseif {$x > $array_east} {
+        return east
+    } elseif {$y >= $south_row_top} {
+        return middle
+    }
+    return channel[nearest_riser $x]
+}
+
 # Trunk nodes stand at each column of partition clock pins and half-way
 # between them, from the west band to the east edge of the array.
 set pin_columns [lsort -unique -real [lmap pin $partitions {lindex [pin_location $pin] 0}]]
@@ -82,14 +179,7 @@ for {set x [lindex $pin_columns 0]} {$x < $array_east + $node_pitch / 2} {set x 
 }
 
 proc nearest_node {x} {
-    global nodes
-    set best 0
-    for {set index 1} {$index < [llength $nodes]} {incr index} {
-        if {abs($x - [lindex $nodes $index]) < abs($x - [lindex $nodes $best])} {
-            set best $index
-        }
-    }
-    return $best
+    nearest_index $x $::nodes
 }
 
 set port_box [[[ord::get_db_block] findBTerm clk] getBBox]
@@ -100,7 +190,7 @@ set port_y   [expr {double([$port_box yMin] + [$port_box yMax]) / 2 / $dbu}]
 # ------------------------------------------------------------------------------
 
 # A clock gate whose registers reach more than three trunk nodes, or lie
-# both in the strip and above it, gets a copy beside each share of them,
+# in more than one area, gets a copy beside each share of them,
 # with the same enables, so that no gated tree crosses a partition.
 set block [ord::get_db_block]
 foreach pin $gates {
@@ -110,7 +200,7 @@ foreach pin $gates {
     foreach iterm [$gclk getITerms] {
         if {[$iterm getInst] eq $gate} continue
         lassign [$iterm getAvgXY] found x y
-        set band [expr {[ord::dbu_to_microns $y] < $strip_top ? "strip" : "upper"}]
+        set band [sink_area [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
         dict lappend shares "[nearest_node [ord::dbu_to_microns $x]] $band" $iterm
     }
     set bands [lsort -unique [lmap key [dict keys $shares] {lindex $key 1}]]
@@ -181,13 +271,12 @@ set upper_heads {}
 set partition_pins {}
 set trunk {}
 
-# Ungated registers are tapped at the nearest node, those in the strip apart
-# from those in the channels and the west band above it. Each tap has a tree
-# of its own below it.
+# Ungated registers are tapped at the nearest node, each area apart. Each tap
+# has a tree of its own below it.
 set register_taps {}
 foreach pin $registers {
     lassign [pin_location $pin] x y
-    set band [expr {$y < $strip_top ? "strip" : "upper"}]
+    set band [sink_area $x $y]
     dict lappend register_taps "[nearest_node $x] $band" $pin
 }
 set register_groups {}
@@ -245,33 +334,11 @@ foreach pin $partitions {
 # channels between columns. A riser in each channel feeds a trunk along the
 # middle channel, with nodes one trunk pitch apart each way, and each head
 # above the strip joins the nearest node of the nearest riser's trunk.
-set columns {}
-foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] eq "lnb_part"} {
-        set box [$inst getBBox]
-        lappend columns [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}]]
-        if {[$box yMin] > $strip_top * $dbu + 1} {
-            set north_row [expr {double([$box yMin]) / $dbu}]
-        }
-    }
-}
-set columns [lsort -unique -real -index 0 $columns]
-set risers {}
-for {set index 1} {$index < [llength $columns]} {incr index} {
-    lappend risers [expr {([lindex $columns [expr {$index - 1}] 1] + [lindex $columns $index 0]) / 2}]
-}
 set middle_y [expr {$north_row - 6.0}]
 
 set riser_heads {}
 foreach head $upper_heads {
-    lassign $head x pin
-    set best 0
-    for {set index 1} {$index < [llength $risers]} {incr index} {
-        if {abs($x - [lindex $risers $index]) < abs($x - [lindex $risers $best])} {
-            set best $index
-        }
-    }
-    dict lappend riser_heads $best $head
+    dict lappend riser_heads [nearest_riser [lindex $head 0]] $head
 }
 
 dict for {riser members} $riser_heads {
@@ -537,147 +604,23 @@ for {set round 1} {$round <= 5} {incr round} {
 
 # The top's two clk chains are stitched again leaf by leaf, so that a shift
 # path leaves its leaf only once and most of them need no hold buffer.
-proc chain_start {port} {
-    set net [[[ord::get_db_block] findBTerm $port] getNet]
-    while {1} {
-        set next ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
-                return $net
-            }
-            if {[$iterm isInputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
-                set next [[[$iterm getInst] findITerm Y] getNet]
-            }
-        }
-        if {$next eq ""} {
-            error "scan: no scan input found after $port"
-        }
-        set net $next
-    }
-}
-
-# The next flop of a chain, through any buffers that repair put on the link
-proc chain_next {net} {
-    set queue [list $net]
-    while {[llength $queue]} {
-        set queue [lassign $queue net]
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set inst [$iterm getInst]
-            if {[[$iterm getMTerm] getName] eq "SI"} {
-                return $inst
-            }
-            if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
-                lappend queue [[$inst findITerm Y] getNet]
-            }
-        }
-    }
-    return ""
-}
-
-proc chain_flops {start} {
-    set flops {}
-    set net $start
-    while {[set next [chain_next $net]] ne ""} {
-        lappend flops $next
-        set net [[$next findITerm QN] getNet]
-    }
-    return $flops
-}
-
-# Buffers left driving nothing once the links are stitched again
-proc remove_unloaded_buffers {} {
-    set removed 0
-    set found 1
-    while {$found} {
-        set found 0
-        foreach inst [[ord::get_db_block] getInsts] {
-            if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} continue
-            set net [[$inst findITerm Y] getNet]
-            if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} continue
-            odb::dbInst_destroy $inst
-            if {$net ne "NULL"} {
-                odb::dbNet_destroy $net
-            }
-            incr removed
-            set found 1
-        }
-    }
-    return $removed
-}
-
-proc clock_leaf {inst} {
-    foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return [$iterm getInst]
-        }
-    }
-    error "scan: [$inst getName] has no clock driver"
-}
-
 set first_chain [expr {[llength [get_ports scan_in[*]]] - 3}]
 foreach chain [list $first_chain [expr {$first_chain + 1}]] {
-    set start  [chain_start scan_in\[$chain\]]
-    set flops  [chain_flops $start]
-    set keyed {}
-    foreach inst $flops {
-        set leaf [clock_leaf $inst]
-        lassign [$leaf getLocation] leaf_x leaf_y
-        lassign [$inst getLocation] x y
-        lappend keyed [list $leaf_x $leaf_y [$leaf getName] $x $y $inst]
-    }
-    set order [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 \
-        [lsort -integer -index 3 [lsort -integer -index 4 $keyed]]]]] {lindex $entry 5}]
-    if {[regexp {_sync\.stage1} [[lindex $order end] getName]]} {
-        set order [linsert [lrange $order 0 end-1] 0 [lindex $order end]]
-    }
-    set net $start
-    foreach inst $order {
-        set si [$inst findITerm SI]
-        $si disconnect
-        $si connect $net
-        set net [scan_net_of [$inst findITerm QN]]
-    }
-    scan_drive_port "scan_out\[$chain\]" $net
-    puts [format "scan: chain %d stitched again by clock leaf, %d flops" $chain [llength $order]]
+    scan_restitch_by_leaf $chain
 }
-puts "scan: [remove_unloaded_buffers] buffers of the old links removed"
+puts "scan: [scan_remove_unloaded_buffers] buffers of the old links removed"
 estimate_parasitics -placement
 
 clock_report "clock tree, before repair"
 save_stage 4_cts_tree
 
 # ------------------------------------------------------------------------------
-# Propagated clocks and port budgets
+# Repair, in a session of its own
 # ------------------------------------------------------------------------------
 
-set ::clock_tree_built 1
-read_sdc constraints/lnb_top.sdc
-estimate_parasitics -placement
-
-# ------------------------------------------------------------------------------
-# Repair: setup in func, hold in func and shift
-# ------------------------------------------------------------------------------
-
-# Timing repair sees the test enables held as each sign-off mode holds them,
-# so it does not chase test paths that no mode times. Slew and load are
-# repaired with the enables free, since case analysis leaves their nets
-# out, and sign-off still holds their pins to the slew limit.
-set test_enables [get_ports {scan_en test_mode}]
-repair_design
-set_case_analysis 0 $test_enables
-repair_timing -setup -skip_last_gasp
-repair_hold_in_modes 0 20
-
-detailed_placement
-check_placement -verbose
-global_connect
-
-estimate_parasitics -placement
-clock_report "clock tree, after repair"
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-report_design_area
-
-save_stage 4_cts
+set repair_log $build_dir/4_cts_repair.log
+exec env TOP_CTS_REPAIR=1 openroad -exit -no_init -threads [thread_count] -log $repair_log \
+    [info script] >@ stdout 2>@ stderr
+set channel [open $repair_log]
+puts [read $channel]
+close $channel
