@@ -46,10 +46,16 @@ proc eco_summary {label} {
 # ------------------------------------------------------------------------------
 
 extract 5_2_route
+# The parasitics come before the SDC: the port budgets' reference register
+# is the one whose clock arrival is nearest the mean when the SDC is read,
+# and sign-off reads it with the parasitics annotated. In signoff-4 the SDC
+# was read first, took another register, and read +13.8 ps of hold at
+# in_data[92] where sign-off read -17.6 ps; read after the parasitics, the
+# same session reads -15.6 ps there.
 load_stage 5_2_route {ss ff}
+annotate 5_2_route
 set ::clock_tree_built 1
 read_sdc constraints/lnb_top.sdc
-annotate 5_2_route
 
 # Repair sees the test enables held as each sign-off mode holds them.
 set test_enables [get_ports {scan_en test_mode}]
