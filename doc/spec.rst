@@ -829,24 +829,23 @@ Die outline                                     592.92 x 296.46 um
 The assertions' reset guards changed after the freeze (commit 8702f67),
 because the bench from a random start state failed on them. They feed no
 logic, yet the partition's synthesized netlist came out 859 cells larger
-with the same flops, and the routed partition fills 53.1% of its core
-(run part-route-3).
+with the same flops, and the routed partition filled 53.1% of its core
+(run part-route-3). With the scan chains stitched again by clock leaf
+(section 10) it fills 52.6% (run signoff-4).
 
 The top's clock, built as section 8.1 describes, measured as the following
-table shows in the sign-off run of the closing run (release-1) and in the
-flow's own clock report after the tree (run top-route-4, whose tree
-release-1 builds again).
+table shows in the sign-off run and the flow's own clock report after the
+tree of the closing run signoff-4.
 
 ==============================================  ===============================
-Item                                            Value
+Item                                            Value (signoff-4)
 ==============================================  ===============================
-Mean register clock arrival, SS / TT / FF       694 / 526 / 428 ps (release-1)
-Register spread, 5% to 95%, SS / FF             25.8 / 39.5 ps (top-route-4)
-Port-register skew, worst corner                31.4 ps (release-1)
-Worst register clock-pin slew, TT               28.7 ps (release-1); 92.2 ps
-                                                in signoff-3, open
-Partition clock pins against their target, SS   within 21 ps (top-route-4)
-Hold buffers after the tree                     2,018 (top-route-4)
+Mean register clock arrival, SS / TT / FF       693 / 526 / 428 ps
+Register spread, 5% to 95%, SS / FF             24.9 / 34.0 ps (flow's report)
+Port-register skew, worst corner                30.9 ps
+Worst register clock-pin slew, TT               44.8 ps (92.2 ps in signoff-3)
+Partition clock pins against their target, SS   within 23.5 ps (flow's report)
+Hold buffers after the tree                     1,738 (flow's report)
 ==============================================  ===============================
 
 The top's M5 straps stand in pairs either side of the middle of each
@@ -969,4 +968,15 @@ partition, flat timing passes (+9.0 ps setup at SS, +6.5 ps hold at FF),
 and the top's sign-off fails on one pin at 330.2 ps against the 320 ps slew
 limit, on three register clock pins over 60 ps at TT (92.2 ps at worst),
 and on the IR check's model.
+
+The closing run signoff-4, a ``make signoff`` from an empty build folder at
+commit b965a62, has the partition's chains stitched by clock leaf and the
+top's clock taps split by area. The partition passes sign-off and its
+floorplan target (52.6%). The top has no pin over a slew limit and its
+register clock pins are at most 44.8 ps at TT; its sign-off fails on hold
+at the registers fed from input ports (-17.6 ps at SS), because the flow
+read the SDC before the parasitics and so took another reference register
+for the port budgets than sign-off, and on the IR check's model. The flow
+now reads the parasitics first (not yet run). Release 1.0 stays as
+declared.
 

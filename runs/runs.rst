@@ -214,6 +214,26 @@ A dash means the stage was not reached.
      - \-
      - \-
      - \-
+   * - signoff-4
+     - lnb_part
+     - b965a62, from an empty build folder
+     - GDS, whole sign-off (PASS, 27 checks)
+     - +25.0
+     - 0
+     - +6.1
+     - 0
+     - 0
+     - 6,818
+   * - signoff-4
+     - lnb_top
+     - b965a62, from an empty build folder
+     - GDS, whole sign-off (FAIL: hold at input ports; stale pending rows; IR tool row)
+     - +8.0
+     - 0
+     - -17.6 (SS)
+     - 0
+     - 0
+     - 4,791
    * - size-1
      - both
      - abc74f0
@@ -232,5 +252,6 @@ mutants-1.rst to mutants-3.rst, the four-state trace in four-state-1.rst,
 the drain and random-start study in drain-stress-1.rst, and the closing run
 from an empty build folder in release-1.rst, the partition's input slew
 budget and the top built again on it in signoff-3.rst, the partition's
-chains stitched by clock leaf in scan-leaf-1.rst and the top's clock taps by
-area in top-clock-2.rst.
+chains stitched by clock leaf in scan-leaf-1.rst, the top's clock taps by
+area in top-clock-2.rst, and the second closing run from an empty build
+folder in signoff-4.rst.
