@@ -234,6 +234,16 @@ A dash means the stage was not reached.
      - 0
      - 0
      - 4,791
+   * - eco-ref-1
+     - lnb_top
+     - 3bc1b52, ECO stage alone on signoff-4's routed top
+     - ECO round 1, estimate before reroute (stopped)
+     - +5.1
+     - \-
+     - +10.2 (SS), +1.3 (FF)
+     - \-
+     - \-
+     - \-
    * - size-1
      - both
      - abc74f0

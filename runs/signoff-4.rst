@@ -158,9 +158,14 @@ other taps, passed hold at +8.7 ps; which reference its sessions took was
 not read.
 
 After this run the flow reads the parasitics before the SDC in the tree's
-repair, at global route and in the ECO (commit 3bc1b52); the ECO then
-repairs these endpoints to its 10 ps target. This is not yet run through a
-flow.
+repair, at global route and in the ECO (commit 3bc1b52). Run eco-ref-1 ran
+the ECO stage of 3bc1b52 alone on this run's routed database (6 threads,
+by hand): its first reading of the routed top moved from hold +4.8 ps (SS)
+and -9.7 ps (FF) in this run to -22.2 ps and -11.9 ps, and its first round
+put 594 delay buffers on 397 endpoints under 10 ps (72 on 69 in this
+run), for an estimate of +10.2 ps (SS) and +1.3 ps (FF) before its
+reroute. The session ended with this one at the landing, before its first
+reroute; no later figure and no sign-off exists for it.
 
 4. Own checks and hand-off
 --------------------------

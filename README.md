@@ -90,7 +90,10 @@ Each miss has a row in signoff/pending with its figure and cause.
   flow read the SDC before any parasitics, took another register and read
   +13.8 ps on the same path, so the ECO mended nothing there. The flow now
   reads the parasitics first (its session then reads -15.5 ps on the same
-  database); no flow has run with it yet.
+  database). The ECO stage alone, run on signoff-4's routed top, then read
+  hold -22.2 ps at SS and put 594 delay buffers on 397 endpoints, for an
+  estimate of +10.2 ps before its reroute (run eco-ref-1, stopped there);
+  no sign-off has run on it.
 - The top's output setup slack is +2.9 ps (a partition's scan_out through
   the top to its port) and the partition's register clock-pin slew is
   58.0 ps against 60 ps, both thin (signoff-4).
