@@ -237,10 +237,10 @@ A dash means the stage was not reached.
    * - eco-ref-1
      - lnb_top
      - 3bc1b52, ECO stage alone on signoff-4's routed top
-     - ECO round 1, estimate before reroute (stopped)
-     - +5.1
+     - ECO round 1, extracted (stopped in round 2)
+     - -18.1
      - \-
-     - +10.2 (SS), +1.3 (FF)
+     - +8.6 (SS), +6.3 (FF)
      - \-
      - \-
      - \-

@@ -164,8 +164,11 @@ by hand): its first reading of the routed top moved from hold +4.8 ps (SS)
 and -9.7 ps (FF) in this run to -22.2 ps and -11.9 ps, and its first round
 put 594 delay buffers on 397 endpoints under 10 ps (72 on 69 in this
 run), for an estimate of +10.2 ps (SS) and +1.3 ps (FF) before its
-reroute. The session ended with this one at the landing, before its first
-reroute; no later figure and no sign-off exists for it.
+reroute. Extracted after the reroute, round 1 read hold +8.6 ps (SS) and
++6.3 ps (FF), setup -18.1 ps and 4 slew pins (signoff-4's round 1:
+-27.2 ps setup, 4 slew pins); round 2 then estimated setup +5.6 ps and
+hold +20.8 ps (SS) and +10.0 ps (FF). The session was stopped at the
+landing during round 2's reroute; no sign-off exists for it.
 
 4. Own checks and hand-off
 --------------------------
