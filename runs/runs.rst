@@ -237,10 +237,10 @@ A dash means the stage was not reached.
    * - eco-ref-1
      - lnb_top
      - 3bc1b52, ECO stage alone on signoff-4's routed top
-     - ECO round 1, extracted (stopped in round 2)
-     - -18.1
+     - ECO round 2, extracted (stopped in round 3)
+     - +5.7
      - \-
-     - +8.6 (SS), +6.3 (FF)
+     - +20.8 (SS), +8.6 (FF)
      - \-
      - \-
      - \-

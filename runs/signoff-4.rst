@@ -166,9 +166,10 @@ put 594 delay buffers on 397 endpoints under 10 ps (72 on 69 in this
 run), for an estimate of +10.2 ps (SS) and +1.3 ps (FF) before its
 reroute. Extracted after the reroute, round 1 read hold +8.6 ps (SS) and
 +6.3 ps (FF), setup -18.1 ps and 4 slew pins (signoff-4's round 1:
--27.2 ps setup, 4 slew pins); round 2 then estimated setup +5.6 ps and
-hold +20.8 ps (SS) and +10.0 ps (FF). The session was stopped at the
-landing during round 2's reroute; no sign-off exists for it.
+-27.2 ps setup, 4 slew pins). Extracted after round 2 it read setup
++5.7 ps, hold +20.8 ps (SS) and +8.6 ps (FF), and 2 slew pins (signoff-4's
+round 2: +2.0 ps, +11.6 ps, +9.6 ps, 2 slew pins). The session was stopped
+at the landing during round 3's reroute; no sign-off exists for it.
 
 4. Own checks and hand-off
 --------------------------

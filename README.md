@@ -92,8 +92,9 @@ Each miss has a row in signoff/pending with its figure and cause.
   reads the parasitics first (its session then reads -15.5 ps on the same
   database). The ECO stage alone, run on signoff-4's routed top, then read
   hold -22.2 ps at SS and put 594 delay buffers on 397 endpoints; extracted
-  after its first round it read hold +8.6 ps (SS) and +6.3 ps (FF) (run
-  eco-ref-1, stopped during its second round); no sign-off has run on it.
+  after its second round it read setup +5.7 ps, hold +20.8 ps (SS) and
+  +8.6 ps (FF), and 2 slew pins (run eco-ref-1, stopped during its third
+  round); no sign-off has run on it.
 - The top's output setup slack is +2.9 ps (a partition's scan_out through
   the top to its port) and the partition's register clock-pin slew is
   58.0 ps against 60 ps, both thin (signoff-4).
