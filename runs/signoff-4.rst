@@ -59,8 +59,19 @@ The routed partition read +25.9 ps of setup and +11.8 ps of hold at FF
 before its hold ECO (flow's extraction), against +29.3 and +7.3 ps in
 release-1. The clock-pin slew at TT rose to 58.0 ps, 2 ps under the limit;
 the flow's own clock report reads the same tree as in release-1 (worst
-68.2 ps at a leaf buffer's input at the worst corner, against 66.2), and
-the register pin's rise was not traced in this run.
+68.2 ps at a leaf buffer's input at the worst corner, against 66.2).
+Traced afterwards on this run's database (TT, its own extraction): only 7 of
+the partition's 5,540 register clock pins read over 40 ps, all on one leaf
+net, clknet_leaf_5_u_colacc.gclk (a BUFx8 with 24 loads). The tree builder
+put 17 registers of u_dbeta's second stage at x = 78 um and 7 of its
+output registers (y[0], y[1], y[2], y[5], y[12], y[22], s1_inf_sign) at
+x = 102 to 106 um into that one leaf; they already stood 25 um apart after
+global placement, and the branch to the far seven runs on M2 and M3
+(29.3 and 31.6 um of wire on the net). The near 17 read 28.7 to 35.2 ps,
+the far 7 read 56.6 to 58.0 ps. In release-1 the worst leaf (18 loads,
+50 um across) read 36.3 ps. A limit on the leaf clusters' diameter in the
+partition's tree would remove it; it is not made, since the figure passes
+and the change reruns the partition.
 
 2. Top
 ------

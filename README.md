@@ -97,7 +97,10 @@ Each miss has a row in signoff/pending with its figure and cause.
   round); no sign-off has run on it.
 - The top's output setup slack is +2.9 ps (a partition's scan_out through
   the top to its port) and the partition's register clock-pin slew is
-  58.0 ps against 60 ps, both thin (signoff-4).
+  58.0 ps against 60 ps, both thin (signoff-4). The 58.0 ps are 7
+  registers of one leaf that the partition's tree builder made across
+  25 um, its far branch on M2 and M3; every other register pin reads 40 ps
+  or less (traced on signoff-4's database, see its run record).
 - The released top (release-1) has one pin over the slew limit
   (place9404/A, 358 ps) and two nets with wires on M8; both were fixed in
   the flow (commit 7e56b6b), and signoff-4 has no pin over any slew limit.
