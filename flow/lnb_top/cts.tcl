@@ -32,7 +32,9 @@ if {[info exists ::env(TOP_CTS_REPAIR)]} {
     set test_enables [get_ports {scan_en test_mode}]
     repair_design
     set_case_analysis 0 $test_enables
-    repair_timing -setup -skip_last_gasp
+    # No buffer removal: on the placement estimate it took out the planned
+    # repeaters of long nets (see global_route.tcl).
+    repair_timing -setup -skip_last_gasp -skip_buffer_removal
     repair_hold_in_modes 0 20
 
     detailed_placement

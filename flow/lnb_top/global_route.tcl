@@ -115,9 +115,16 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/5_1_grt_design.rpt
 
+# Setup repair keeps the repeaters that placement planned. With buffer
+# removal, the tree's repair and this one took out the whole chain from
+# scan_in[23] to g_part[5].u_part/scan_in[3] (a 556 um net left on one
+# BUFx24, 1,990 ps of slew once routed), which the ECO could not mend
+# (-487 ps after its first round, run top-route-7). Slew and wire length are
+# repaired once more after the timing repair, which may leave long nets.
 estimate_parasitics -global_routing
-repair_timing -setup -skip_last_gasp
+repair_timing -setup -skip_last_gasp -skip_buffer_removal
 repair_hold_in_modes 10 20
+repair_design -max_wire_length 150 -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/5_1_grt_timing.rpt
