@@ -60,6 +60,24 @@ proc load_stage {stage {corners {ss}}} {
     restrict_cells
 }
 
+# After the tree the SDC is read again, which propagates the clocks and takes
+# the port budgets' reference register (the one whose clock arrival is nearest
+# the mean) from the arrivals at that moment. Read right after
+# estimate_parasitics, it leaves the clock nets timed without their estimate:
+# on run top-route-7's tree the registers' mean arrival at SS read 554 ps
+# there, against 735.7 ps once estimated again, and the reference register
+# then chosen sat 190 ps early, so that the tree's repair saw -155.6 ps of
+# hold on input ports and added 2,874 hold buffers. So the estimate is made
+# again after the first read, and the SDC read once more on the right
+# arrivals (735.4 ps at the reference register chosen then).
+proc read_sdc_after_tree {} {
+    estimate_parasitics -placement
+    set ::clock_tree_built 1
+    read_sdc constraints/lnb_top.sdc
+    estimate_parasitics -placement
+    read_sdc constraints/lnb_top.sdc
+}
+
 # Hold is repaired in func, as the caller holds the test enables, then in
 # shift, and the enables are left held low as func holds them.
 proc repair_hold_in_modes {margin buffer_percent} {

@@ -15,13 +15,10 @@ if {[info exists ::env(TOP_CTS_REPAIR)]} {
     set_routing_layers -signal M2-M7 -clock M4-M7
     set_global_routing_layer_adjustment M2-M7 0.25
 
-    # Propagated clocks and port budgets, read after the parasitics so that
+    # Propagated clocks and port budgets, read on estimated wires so that
     # the budgets' reference register is taken from clock arrivals with wires,
-    # as sign-off takes it (see eco.tcl)
-
-    estimate_parasitics -placement
-    set ::clock_tree_built 1
-    read_sdc constraints/lnb_top.sdc
+    # as sign-off takes it (see common.tcl and eco.tcl)
+    read_sdc_after_tree
 
     # Repair: setup in func, hold in func and shift
 

@@ -4,11 +4,9 @@
 
 source flow/lnb_top/common.tcl
 load_stage 4_cts {ss ff}
-# Parasitics before the SDC, so that the port budgets' reference register is
-# taken from clock arrivals with wires, as sign-off takes it (see eco.tcl).
-estimate_parasitics -placement
-set ::clock_tree_built 1
-read_sdc constraints/lnb_top.sdc
+# The SDC on estimated wires, so that the port budgets' reference register is
+# taken from clock arrivals with wires, as sign-off takes it (see common.tcl).
+read_sdc_after_tree
 
 # The global router blocks the top routing layer over a block (seen on the
 # partitions: no M7 capacity over them with M7 as the top layer, against
