@@ -244,6 +244,16 @@ A dash means the stage was not reached.
      - \-
      - \-
      - \-
+   * - top-route-7
+     - lnb_top
+     - a62cb1d, from the tree on signoff-4's partition
+     - ECO round 1, extracted (its result the routed top); no sign-off
+     - -51.9 (routed)
+     - \-
+     - +16.7 (SS), -7.1 (FF), routed
+     - \-
+     - \-
+     - \-
    * - size-1
      - both
      - abc74f0
@@ -263,5 +273,6 @@ the drain and random-start study in drain-stress-1.rst, and the closing run
 from an empty build folder in release-1.rst, the partition's input slew
 budget and the top built again on it in signoff-3.rst, the partition's
 chains stitched by clock leaf in scan-leaf-1.rst, the top's clock taps by
-area in top-clock-2.rst, and the second closing run from an empty build
-folder in signoff-4.rst.
+area in top-clock-2.rst, the second closing run from an empty build
+folder in signoff-4.rst, and the top with the parasitics read before the
+SDC in top-route-7.rst.
