@@ -254,6 +254,16 @@ A dash means the stage was not reached.
      - \-
      - \-
      - \-
+   * - top-route-8
+     - lnb_top
+     - 5a59153, from the tree on signoff-4's partition
+     - global route (stopped)
+     - -95.4 (estimate)
+     - -1,161
+     - +9.9
+     - \-
+     - \-
+     - \-
    * - size-1
      - both
      - abc74f0
@@ -275,4 +285,5 @@ budget and the top built again on it in signoff-3.rst, the partition's
 chains stitched by clock leaf in scan-leaf-1.rst, the top's clock taps by
 area in top-clock-2.rst, the second closing run from an empty build
 folder in signoff-4.rst, and the top with the parasitics read before the
-SDC in top-route-7.rst.
+SDC in top-route-7.rst, and its two fixes at the tree and global route in
+top-route-8.rst.
