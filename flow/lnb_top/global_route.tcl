@@ -105,7 +105,7 @@ puts [exec cat $build_dir/5_1_grt_regions.txt]
 # since a repair inside one stopped with GRT-0229.
 set test_enables [get_ports {scan_en test_mode}]
 estimate_parasitics -global_routing
-repair_design -max_wire_length 150 -slew_margin 20 -cap_margin 20
+repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 $test_enables
 report_worst_slack -max
 report_tns
@@ -117,14 +117,12 @@ global_route -end_incremental -allow_congestion -congestion_report_file $build_d
 # removal, the tree's repair and this one took out the whole chain from
 # scan_in[23] to g_part[5].u_part/scan_in[3] (a 556 um net left on one
 # BUFx24, 1,990 ps of slew once routed), which the ECO could not mend
-# (-487 ps after its first round, run top-route-7). The wire-length limit
-# is kept in the slew repair above, ahead of the timing repair: a second
-# slew repair after it put 198 buffers on 205 nets, and setup after the
-# incremental route read -95.4 ps against -0.9 ps at the end of the timing
-# repair (run top-route-8).
+# (-487 ps after its first round, run top-route-7). Slew and wire length are
+# repaired once more after the timing repair, which may leave long nets.
 estimate_parasitics -global_routing
 repair_timing -setup -skip_last_gasp -skip_buffer_removal
 repair_hold_in_modes 10 20
+repair_design -max_wire_length 150 -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/5_1_grt_timing.rpt
