@@ -835,17 +835,17 @@ with the same flops, and the routed partition filled 53.1% of its core
 
 The top's clock, built as section 8.1 describes, measured as the following
 table shows in the sign-off run and the flow's own clock report after the
-tree of the closing run signoff-4.
+tree of the closing run signoff-5.
 
 ==============================================  ===============================
-Item                                            Value (signoff-4)
+Item                                            Value (signoff-5)
 ==============================================  ===============================
-Mean register clock arrival, SS / TT / FF       693 / 526 / 428 ps
-Register spread, 5% to 95%, SS / FF             24.9 / 34.0 ps (flow's report)
-Port-register skew, worst corner                30.9 ps
-Worst register clock-pin slew, TT               44.8 ps (92.2 ps in signoff-3)
+Mean register clock arrival, SS / TT / FF       686 / 519 / 422 ps
+Register spread, 5% to 95%, SS / FF             25.0 / 34.0 ps (flow's report)
+Port-register skew, worst corner                43.1 ps (30.9 ps in signoff-4)
+Worst register clock-pin slew, TT               43.8 ps (92.2 ps in signoff-3)
 Partition clock pins against their target, SS   within 23.5 ps (flow's report)
-Hold buffers after the tree                     1,738 (flow's report)
+Hold buffers after the tree                     2,096 (flow's report)
 ==============================================  ===============================
 
 The top's M5 straps stand in pairs either side of the middle of each
@@ -979,4 +979,15 @@ read the SDC before the parasitics and so took another reference register
 for the port budgets than sign-off, and on the IR check's model. The flow
 now reads the parasitics first (not yet run). Release 1.0 stays as
 declared.
+
+The closing run signoff-5, a ``make signoff`` from an empty build folder
+whose top stages ran on the flow of commit 5a59153, reads the SDC on
+estimated wires after the tree (read right after the estimate, the clock
+nets had been timed without it, and the tree's repair took a reference
+register 190 ps early) and keeps the repeaters that placement planned. Its
+top passes every timing item (setup +4.2 ps at SS, hold +9.7 ps at FF)
+and flat timing passes. Its sign-off fails on one short that the detailed
+router left at the east edge of a partition, where the partition's M6
+supply straps end 0.54 um inside its edge, and on a pending row that no
+longer covered a miss; the IR check stays open on its model.
 

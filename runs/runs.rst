@@ -264,6 +264,26 @@ A dash means the stage was not reached.
      - \-
      - \-
      - \-
+   * - signoff-5
+     - lnb_top
+     - a62cb1d, from an empty build folder; top stages on 5a59153
+     - GDS, whole sign-off (FAIL: one router short at g_part[0]'s edge; stale hold row)
+     - +4.2
+     - 0
+     - +9.7 (FF)
+     - 0
+     - 2
+     - 4,909
+   * - top-route-9
+     - lnb_top
+     - 25c57dc, from global route on top-route-8's tree
+     - ECO round 2, extracted (sign-off stopped)
+     - +0.4
+     - \-
+     - +11.6 (SS), +9.8 (FF)
+     - \-
+     - \-
+     - \-
    * - size-1
      - both
      - abc74f0
@@ -286,4 +306,5 @@ chains stitched by clock leaf in scan-leaf-1.rst, the top's clock taps by
 area in top-clock-2.rst, the second closing run from an empty build
 folder in signoff-4.rst, and the top with the parasitics read before the
 SDC in top-route-7.rst, and its two fixes at the tree and global route in
-top-route-8.rst.
+top-route-8.rst (with top-route-9), and the third closing run from an empty
+build folder in signoff-5.rst.

@@ -10,9 +10,9 @@ later. FP32 gamma and beta gradient partials are kept over a step and
 drained at its end. It is hardened as two levels: the partition lnb_part
 (six copies) and the top lnb_top.
 
-![Routed top lnb_top with six partitions (run signoff-4)](runs/signoff-4.png)
+![Routed top lnb_top with six partitions (run signoff-5)](runs/signoff-5.png)
 
-The routed top of the closing run signoff-4: six partitions in two rows of
+The routed top of the closing run signoff-5: six partitions in two rows of
 three, the stream pipeline and the clock trunk in the south strip,
 AHB-Lite and the resets in the west band, clk at the south end of the west
 edge.
@@ -24,23 +24,23 @@ from an empty build folder (runs/release-1.rst). The partition lnb_part is
 signed off: SIGNOFF PASS in both modes, and with the release bars. The top
 lnb_top is **not signed off**.
 
-The latest run is signoff-4 (runs/signoff-4.rst): `make signoff` from an
-empty build folder at commit b965a62, the closing run of this flow. The
-partition passes sign-off (27 checks) and now meets its floorplan target
-(52.6% of the core), since the scan chains are stitched again by clock leaf
-after the tree and need 1,343 fewer hold buffers. At the top, the clock
-taps are split by area, and the top's electrical and clock checks have no
-failing item any more: the register clock-pin slew is 44.8 ps at TT against
-92.2 ps in signoff-3, and no pin is over its slew limit. The top's sign-off
-still ends in SIGNOFF FAIL with 24 checks passing. The new miss is hold:
--17.6 ps at SS on 116 to 124 registers fed from input ports. The port
-budgets count from the register whose clock arrival is nearest the mean
-when the SDC is read; sign-off reads it after the parasitics, the flow read
-it before them, and the two took different registers. The flow now reads
-the parasitics first; no flow has run with it yet. The IR check stays open
-on its `tool:` row, and clocks and electrical fail in that run only on
-their two pending rows, now removed. The released databases, GDS and views
-are release-1's.
+The latest run is signoff-5 (runs/signoff-5.rst): `make signoff` from an
+empty build folder, started at commit a62cb1d, with every top stage run on
+the flow files of commit 5a59153, which are the flow's files now. The
+partition passes sign-off (27 checks), with signoff-4's figures. The top
+now passes every timing item: setup +4.2 ps at SS, hold +22.3 ps (SS) and
++9.7 ps (FF), and flat timing passes too (+2.9 ps setup, +6.1 ps hold at
+FF). Two fixes made this: the flow reads the SDC on estimated wires after
+the tree, so that the port budgets take the same kind of reference
+register as sign-off (the tree's repair had timed the clock nets without
+their estimate, run top-route-7), and setup repair keeps the repeaters
+that placement planned. The top's sign-off still ends in SIGNOFF FAIL with
+23 checks passing: the detailed router left one short, net14631 on M6
+against the end of a partition's VDD strap at g_part[0]'s east edge, which
+routing, lvs and drc each read; two scripted reroutes of the net left 3
+and 5 router violations and were withdrawn. slack fails in that run only
+on the hold pending row of signoff-4, now removed. The IR check stays open
+on its `tool:` row. The released databases, GDS and views are release-1's.
 
 The RTL is frozen (Specification, section 17); the assertions' reset
 guards changed after the freeze, with no logic behind them.
@@ -48,29 +48,31 @@ guards changed after the freeze, with no logic behind them.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 27 checks; 28 with --release (release-1) | signoff-4, release-1 |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass; slack (hold at input ports, -17.6 ps); clocks and electrical on stale pending rows only; IR (tool model) | signoff-4 |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 23 checks pass; routing, lvs and drc (one router short of net14631 on M6); slack on a stale pending row only; IR (tool model) | signoff-5 |
 | Sign-off, top, released | SIGNOFF PASS | SIGNOFF FAIL: 20 checks pass; electrical (1 pin), routing (2 nets on M8), IR (tool model) | release-1 |
-| Setup at SS | 0 ps | +25.0 ps (partition), +8.0 ps (top; output setup +2.9 ps) | signoff-4 |
-| Hold | 0 ps | +6.1 ps (partition); top -17.6 ps at SS, -11.1 ps at FF, 116 to 124 input-port registers | signoff-4 |
-| Clock-pin slew at TT | at most 60 ps | 58.0 ps (partition), 44.8 ps (top) | signoff-4 |
-| Port-register skew | 5% of the period (47 ps) | 34.5 ps (partition), 30.9 ps (top) | signoff-4 |
-| Top register clock arrival at SS | (design aim about 500 ps) | 693.0 ps (mean) | signoff-4 |
-| Slew at SS | at most 320 ps | 0 pins over at both levels | signoff-4 |
+| Setup at SS | 0 ps | +25.0 ps (partition), +4.2 ps (top) | signoff-5 |
+| Hold | 0 ps | +6.1 ps (partition); top +22.3 ps at SS, +10.9 ps at TT, +9.7 ps at FF | signoff-5 |
+| Clock-pin slew at TT | at most 60 ps | 58.0 ps (partition), 43.8 ps (top) | signoff-5 |
+| Port-register skew | 5% of the period (47 ps) | 34.5 ps (partition), 43.1 ps (top) | signoff-5 |
+| Top register clock arrival at SS | (design aim about 500 ps) | 685.5 ps (mean) | signoff-5 |
+| Slew at SS | at most 320 ps | 0 pins over at both levels | signoff-5 |
 | Slew at a partition input | at most 100 ps (the partition's views) | within 100 ps at every input (worst 99.8 ps) | signoff-4 |
-| Static IR drop | 1.5% per level | 0.95% (partition); top 6.12% by the tool's model (signoff-4), 0.33% at its own cells (release-1) | signoff-4, release-1 |
-| Off-list instances | 0 | 0 at both levels | signoff-4 |
-| SLVT share, without fill, decap and taps | at most 28% | 9.72% (partition), 1.39% (top) | signoff-4 |
+| Static IR drop | 1.5% per level | 0.95% (partition); top 6.12% by the tool's model (signoff-5), 0.33% at its own cells (release-1) | signoff-5, release-1 |
+| Off-list instances | 0 | 0 at both levels | signoff-5 |
+| SLVT share, without fill, decap and taps | at most 28% | 9.72% (partition), 1.71% (top) | signoff-5 |
 | Partition utilization | 53% | 52.6% routed | signoff-4 |
 | Channels between partitions | at most 12 um | 11.988 um and 12.0 um | release-1 |
-| Power on the workload window | (reported) | 83.4 mW per partition, 516.3 mW for the top with six partitions | signoff-4 |
+| Power on the workload window | (reported) | 83.4 mW per partition, 516.5 mW for the top with six partitions | signoff-5 |
 | Cycles per row of 512 columns per partition | at most 512 | 512 | signoff-4, workload run |
 | Cycles per 512-column row | at most 86 | 86 at 6 partitions | signoff-4, short run |
 | Mutants caught | 26 of 30, 14 of 20 | 28 of 30 at both levels; control 15 of 20 (partition), 20 of 20 (top) | signoff-4 |
 | Coverage of lines and branches | 90% | 100% and 97.6% (partition), 99.6% and 98.5% (top) | signoff-4 |
-| Own checks | pass | scan shift, four-state, clock slew and both floorplan checks pass; flat timing fails on hold at input ports (-9.6 ps at SS) | signoff-4 |
+| Own checks | pass | scan shift, four-state, flat timing, clock slew and both floorplan checks pass | signoff-5 |
 
-The figures above are from the closing run signoff-4 at commit b965a62,
-and from the closing run release-1 at commit ee20c53 where a row names it.
+The figures above are from the closing run signoff-5 (top stages on the
+flow of commit 5a59153), from signoff-4 at commit b965a62 and from the
+closing run release-1 at commit ee20c53 where a row names them; the
+partition's figures are the same in signoff-4 and signoff-5.
 The partition count is 6, the count nearest the planned chip size at the
 measured partition size (run synth-1): 42 SRAM macros, rows of 512 to 3,072
 columns.
@@ -79,25 +81,22 @@ columns.
 
 Each miss has a row in signoff/pending with its figure and cause.
 
-- The top of signoff-4 misses hold by 17.6 ps at SS (15.4 at TT, 11.1 at
-  FF) on 116 to 124 registers fed from input ports, the worst
-  in_data[92] to u_dist.g_beat[2].load_data[92]; flat timing fails on the
-  same paths (-9.6 ps). The port budgets count from the register whose
-  clock arrival is nearest the mean when the SDC is read. Sign-off reads
-  the SDC after the parasitics and takes a gated strip register whose
-  clock path leaves the port registers' after the first trunk buffer, so
-  5% derates on about 700 ps of unshared clock path cost some 35 ps. The
-  flow read the SDC before any parasitics, took another register and read
-  +13.8 ps on the same path, so the ECO mended nothing there. The flow now
-  reads the parasitics first (its session then reads -15.5 ps on the same
-  database). The ECO stage alone, run on signoff-4's routed top, then read
-  hold -22.2 ps at SS and put 594 delay buffers on 397 endpoints; extracted
-  after its second round it read setup +5.7 ps, hold +20.8 ps (SS) and
-  +8.6 ps (FF), and 2 slew pins (run eco-ref-1, stopped during its third
-  round); no sign-off has run on it.
-- The top's output setup slack is +2.9 ps (a partition's scan_out through
-  the top to its port) and the partition's register clock-pin slew is
-  58.0 ps against 60 ps, both thin (signoff-4). The 58.0 ps are 7
+- The top of signoff-5 has one short: net14631 (place14631 in the middle
+  channel to place14630 beside g_part[0]'s east edge) drops from M7 to M6
+  in the 0.54 um band between the partition's edge and the end of its M6
+  supply straps, and its M6 jog touches the VDD strap at y = 59.33 um.
+  The detailed router kept 2 markers after its iterations and 3 after the
+  ECO's reroute; sign-off's routing, lvs and drc checks each read it. Two
+  scripted reroutes with the top's M6 blocked round the markers left 3 and
+  5 router violations and were withdrawn (runs/signoff-5.rst, section 4).
+  signoff-4's top had none on the same partition; top-route-9 had the same
+  class on another net. Not yet tried: a blockage along that band of every
+  partition edge in the top's detailed route, or moving the load off the
+  edge before the reroute.
+- Thin margins: the top's setup slack is +4.2 ps at SS and its
+  port-register skew 43.1 ps against 47 ps (signoff-5; 30.9 ps in
+  signoff-4, whose tree repair added fewer hold buffers), and the
+  partition's register clock-pin slew is 58.0 ps against 60 ps. The 58.0 ps are 7
   registers of one leaf that the partition's tree builder made across
   25 um, its far branch on M2 and M3; every other register pin reads 40 ps
   or less (traced on signoff-4's database, see its run record).
@@ -106,15 +105,15 @@ Each miss has a row in signoff/pending with its figure and cause.
   the flow (commit 7e56b6b), and signoff-4 has no pin over any slew limit.
 - Top IR drop: the check draws each partition's 83.4 mW at one node at its
   centre, so the partition's whole current runs along its own M6 pin
-  straps into that point (6.12% on VDD, 5.64% on VSS in signoff-4, the
+  straps into that point (6.12% on VDD, 5.64% on VSS in signoff-4 and signoff-5, the
   same in both rows). The top's own cells see at most 0.33% and 0.38% in
   the same analysis (release-1). This is held to be the tool's model, not
   the grid, and stands as a `tool:` row; no own IR check stands in, and the
   figure of the top's own cells is read from the sign-off's own voltage
-  file. Tried again on signoff-3's top and in signoff-4 with the same
-  result.
-- The top's registers sit at about 693 ps of clock insertion delay at SS
-  (signoff-4), set by the farthest north partition, against the aim of
+  file. Tried again on signoff-3's top, in signoff-4 and in signoff-5
+  (signoff 1.6d) with the same result.
+- The top's registers sit at about 686 ps of clock insertion delay at SS
+  (signoff-5), set by the farthest north partition, against the aim of
   about 500 ps.
 - Mutation survivors without a port-visible effect are listed in
   run mutants-3, with the reason for each.
