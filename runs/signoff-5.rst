@@ -135,12 +135,23 @@ A stage after the ECO was written to route each such net again (commits
    * - M6 blocked 1.5 um across and 6 um along the edge round the ECO's
        3 markers, the net routed again
      - 5 after 64 iterations
+   * - place14630 moved 4.16 um east into the channel (to x = 205.90 um),
+       the placement legalized around it, an incremental global route, and
+       its two nets routed again (a session by hand, not a flow stage)
+     - 1: net14631 still short to the partition on M6 at (199.99, 62.27) um
 
-Neither result was better than the ECO's, no sign-off ran on them, and the
-stage was withdrawn (commit a956be3). The short stands in the pending rows
-of routing, lvs and drc. Not tried: moving place14630 off the partition's
-edge into the channel before the reroute, and a blockage on M6 along the
-0.54 um band of every partition edge in the top's detailed route.
+None of them cleared the short, no sign-off ran on them, and the stage was
+withdrawn (commit a956be3). The short stands in the pending rows of
+routing, lvs and drc. The net comes down over the partition on M7 and the
+router keeps landing on M6 inside the partition's edge band. Not tried: a
+blockage on M6 along the 0.54 um band of every partition edge from the
+top's first detailed route on, which reruns the top from its detailed
+route.
+
+After the run, ``signoff run --only routing,lvs,slack`` on this run's top
+with the new pending rows read routing and lvs OPEN and slack PASS (33 of
+33 items); the drc row was not read again, since drc alone takes most of
+an hour at the top.
 
 5. Wall time
 ------------

@@ -88,11 +88,11 @@ Each miss has a row in signoff/pending with its figure and cause.
   The detailed router kept 2 markers after its iterations and 3 after the
   ECO's reroute; sign-off's routing, lvs and drc checks each read it. Two
   scripted reroutes with the top's M6 blocked round the markers left 3 and
-  5 router violations and were withdrawn (runs/signoff-5.rst, section 4).
+  5 router violations and were withdrawn, and a reroute with the load
+  moved 4.16 um into the channel left 1 (runs/signoff-5.rst, section 4).
   signoff-4's top had none on the same partition; top-route-9 had the same
   class on another net. Not yet tried: a blockage along that band of every
-  partition edge in the top's detailed route, or moving the load off the
-  edge before the reroute.
+  partition edge from the top's first detailed route on.
 - Thin margins: the top's setup slack is +4.2 ps at SS and its
   port-register skew 43.1 ps against 47 ps (signoff-5; 30.9 ps in
   signoff-4, whose tree repair added fewer hold buffers), and the
