@@ -115,6 +115,15 @@ Each miss has a row in signoff/pending with its figure and cause.
 - The top's registers sit at about 686 ps of clock insertion delay at SS
   (signoff-5), set by the farthest north partition, against the aim of
   about 500 ps.
+- The top's flow does not stop on violations that the detailed router
+  leaves (it writes them to 5_2_route_drc.rpt and 5_3_eco_drc.rpt);
+  sign-off finds them (signoff-5).
+- The drc pending row of the short was written from signoff-5's output and
+  not read again in a run of its own, since drc alone takes most of an hour
+  at the top; the routing and lvs rows were (OPEN).
+- The stages' content signatures hold absolute paths (the cell list's
+  make and Tcl files), so a checkout at another path reruns the top from
+  synthesis.
 - Mutation survivors without a port-visible effect are listed in
   run mutants-3, with the reason for each.
 - The cause of an old drain failure at 8/9 rate with an 8-entry FIFO is not
