@@ -38,9 +38,22 @@ set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
+# The port budgets count from the register whose clock arrival is nearest
+# the mean. Sign-off takes that mean over the top's own registers, since the
+# partitions and the SRAMs are blocks there. A flat session counts every
+# partition register too and takes another register (signoff-6: 742.1 ps at
+# SS against sign-off's 730.7 ps), so the flat timing check names sign-off's
+# choice for each clock in port_reference, a dictionary of clock and pin.
 source /opt/signoff/sdc.tcl
-set core_clock   [at_mean_arrival clk]
-set fabric_clock [at_mean_arrival hclk]
+proc port_clock {clock} {
+    if {[info exists ::port_reference] && [dict exists $::port_reference $clock]} {
+        set pin [get_pins [dict get $::port_reference $clock]]
+        return [list -clock $clock -reference_pin $pin]
+    }
+    return [at_mean_arrival $clock]
+}
+set core_clock   [port_clock clk]
+set fabric_clock [port_clock hclk]
 
 # ------------------------------------------------------------------------------
 # clk: row stream, statistics, gradient and drain

@@ -59,11 +59,15 @@ if {[info exists ::env(FLAT_BLOCK)] && $::env(FLAT_BLOCK) ne ""} {
 # Constraints
 # ------------------------------------------------------------------------------
 
-# The clock trees are built, so the port budgets count from the mean clock
-# arrival at the registers, as in sign-off. Without this the ports were
-# timed against ideal clocks and every port path read the whole insertion
-# delay as a miss.
+# The clock trees are built, so the port budgets count from the clock
+# arrival at a register, as in sign-off. Without this the ports were timed
+# against ideal clocks and every port path read the whole insertion delay as
+# a miss.
 set ::clock_tree_built 1
+# Sign-off's reference register for each clock's port budgets ({clock pin
+# ...}), since a flat session's mean arrival counts every partition register
+# too (the top's SDC reads port_reference).
+set ::port_reference [dict create {*}[flat_input FLAT_PORT_REFERENCE]]
 foreach sdc [flat_files FLAT_SDC] {
   read_sdc $sdc
 }

@@ -64,6 +64,23 @@ for session in "${sessions[@]}"; do
     liberty=$($here/liberty.sh "$corner" "$out/liberty") || fail "Liberty of corner $corner not found"
     log=$out/$mode.$corner.log
 
+    # Sign-off's reference register for each clock's port budgets in this
+    # mode and corner, from the constraints that its timing run wrote out:
+    # one pin for each clock, or the session does not run.
+    effective=$top_out/timing/$mode/$corner/effective.sdc
+    if [ ! -s "$effective" ]; then
+        problems+=("$mode/$corner did not run: $effective is missing (sign-off's timing run writes it)")
+        continue
+    fi
+    reference=$(perl -ne 'print "$1 $2\n" if /-clock \[get_clocks \{(\S+)\}\].*-reference_pin \[get_pins \{([^}]+)\}\]/' \
+                "$effective" | sort -u)
+    if [ -z "$reference" ] || [ -n "$(cut -d' ' -f1 <<<"$reference" | uniq -d)" ]; then
+        problems+=("$mode/$corner did not run: no single reference register for each clock in $effective")
+        continue
+    fi
+    echo "$reference" >"$out/$mode.$corner.reference.txt"
+
+    FLAT_PORT_REFERENCE="$(echo $reference)" \
     FLAT_LIBERTY="$(echo $liberty)" \
     FLAT_NETLISTS="$part_netlist $top_netlist" \
     FLAT_TOP=lnb_top \
