@@ -4,7 +4,7 @@
 
 # The ECO's rounds size and swap Vt only, and route every net again each
 # round, which moved setup by 22 ps between two rounds (run top-route-10).
-# What they leave is repaired here once, and only the nets whose pins
+# What they leave is repaired here in rounds, and only the nets whose pins
 # changed are routed again, so that every other wire keeps its extracted
 # parasitics.
 #
@@ -18,13 +18,15 @@
 
 source flow/lnb_top/common.tcl
 source flow/common/eco.tcl
+source flow/lnb_top/mend.tcl
 
 # Extraction drops the router's patches, so it runs in a session of its own
 # on the database as written.
 if {[info exists ::env(TOP_FIX_EXTRACT)]} {
-    load_stage 5_4_fix
+    set stage $::env(TOP_FIX_EXTRACT)
+    load_stage $stage
     extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules
-    write_spef $build_dir/5_4_fix.spef
+    write_spef $build_dir/$stage.spef
     exit
 }
 
@@ -37,7 +39,7 @@ proc annotate {spef} {
 proc fix_summary {label} {
     set figures [list [worst_slack -max -corner ss] [worst_slack -min -corner ss] [worst_slack -min -corner ff] \
         [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
-    puts [format "fix %-10s setup SS %7.1f ps  hold SS %7.1f ps  hold FF %7.1f ps  slew %d  load %d" \
+    puts [format "fix %-20s setup SS %7.1f ps  hold SS %7.1f ps  hold FF %7.1f ps  slew %d  load %d" \
         $label {*}$figures]
     return $figures
 }
@@ -50,23 +52,17 @@ set ::clock_tree_built 1
 read_sdc constraints/lnb_top.sdc
 set test_enables [get_ports {scan_en test_mode}]
 set_case_analysis 0 $test_enables
-fix_summary "before"
 
 set_routing_layers -signal M2-M8 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 set_global_routing_layer_adjustment M8 1.0
 set_thread_count $::env(TOP_THREADS)
 set block [ord::get_db_block]
-set before [eco_snapshot $block]
 
 # ------------------------------------------------------------------------------
 # Repairs
 # ------------------------------------------------------------------------------
 
-proc pin_xy {pin} {
-    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-    list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]
-}
 proc distance {a b} {
     expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
 }
@@ -101,9 +97,9 @@ proc remove_detours {paths} {
             set in_net [get_nets -of_objects $b_in]
             set driver [get_pins -of_objects $in_net -filter "direction==output"]
             if {[llength $driver] != 1} continue
-            set d [pin_xy $driver]
-            set b [pin_xy $b_in]
-            set l [pin_xy $l_in]
+            set d [pin_location $driver]
+            set b [pin_location $b_in]
+            set l [pin_location $l_in]
             set through [expr {[distance $d $b] + [distance $b $l]}]
             set direct [distance $d $l]
             if {$through < 40.0 || $through < 1.5 * $direct} continue
@@ -121,47 +117,105 @@ proc remove_detours {paths} {
     return [dict keys $nets]
 }
 
-global_route -start_incremental
-set rewired [remove_detours 20]
-repair_design -slew_margin 2 -cap_margin 2
-repair_timing -setup -setup_margin 5 -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_last_gasp
-fix_summary "repaired"
-eco_legalize $block $before
-set changed [eco_changed $block $before]
-puts "fix: [llength $changed] cells new, resized or moved, [llength $rewired] nets rewired"
-global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/5_4_fix_congestion.rpt
-
 # ------------------------------------------------------------------------------
-# Route the changed nets only
+# Rounds of repair, reroute of the changed nets, and extraction
 # ------------------------------------------------------------------------------
 
-set nets {}
-foreach name $rewired {
-    dict set nets $name [$block findNet $name]
+# In signoff-6 one round left place14541/A at 320.2 ps against 320 ps: the
+# pin ends a 131 um hop from the middle channel to the south strip, driven
+# by a BUFx6f, and repair_design, which added a buffer elsewhere, left it
+# (run top-fix-2). The timer's slew violators are mended first by sizing
+# their drivers, as in the ECO. A round with margins of 12 ps for setup
+# and 5% for slew changed 37 cells, and its routes read -32.9 ps (place14506
+# at the end of another such hop, 334.5 ps of slew at its input). So the
+# margins stay small, each round is judged on its own extraction, and the
+# next round repairs what that extraction shows; the best round is kept.
+set fix_setup_target 0.0
+set fix_setup_margin 5.0
+set fix_rounds 3
+
+# A round's merit: the shortfall against the setup target and the hold misses
+# (ps), and 1 ps more for each slew or load violation.
+proc merit {figures} {
+    global fix_setup_target
+    lassign $figures setup hold_ss hold_ff slews loads
+    expr {min($setup - $fix_setup_target, 0) + min($hold_ss, 0) + min($hold_ff, 0) - $slews - $loads}
 }
-foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-            dict set nets [$net getName] $net
+
+proc route_changed {block rewired changed} {
+    global build_dir
+    set nets {}
+    foreach name $rewired {
+        dict set nets $name [$block findNet $name]
+    }
+    foreach inst $changed {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set nets [$net getName] $net
+            }
         }
     }
-}
-dict for {name net} $nets {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+    dict for {name net} $nets {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    puts "fix: [dict size $nets] nets routed again"
+    set_routing_layers -signal M2-M7 -clock M4-M7
+    set failed [catch {eco_detailed_route $block $build_dir/5_4_fix_drc.rpt} message]
+    set_routing_layers -signal M2-M8 -clock M4-M7
+    if {$failed} {
+        error $message
     }
 }
-puts "fix: [dict size $nets] nets routed again"
-set_routing_layers -signal M2-M7 -clock M4-M7
-eco_detailed_route $block $build_dir/5_4_fix_drc.rpt
-save_stage 5_4_fix
+
+set best_stage 5_3_eco
+set best_merit [merit [fix_summary "before"]]
+for {set round 1} {$round <= $fix_rounds} {incr round} {
+    set before [eco_snapshot $block]
+    global_route -start_incremental
+    set rewired [remove_detours 20]
+    unset_case_analysis $test_enables
+    mend_slew
+    set_case_analysis 0 $test_enables
+    repair_design -slew_margin 2 -cap_margin 2
+    repair_timing -setup -setup_margin $fix_setup_margin -skip_buffering -skip_gate_cloning \
+        -skip_buffer_removal -skip_last_gasp
+    fix_summary "round $round, estimate"
+    eco_legalize $block $before
+    set changed [eco_changed $block $before]
+    puts "fix: round $round, [llength $changed] cells new, resized or moved, [llength $rewired] nets rewired"
+    global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/5_4_fix_congestion.rpt
+    if {![llength $changed] && ![llength $rewired]} {
+        puts "fix: round $round changed nothing; the rounds stop"
+        break
+    }
+    route_changed $block $rewired $changed
+    save_stage 5_4_fix_round$round
+
+    exec env TOP_FIX_EXTRACT=5_4_fix_round$round openroad -no_init -no_splash -exit \
+        -threads $::env(TOP_THREADS) [info script] >@ stdout 2>@ stderr
+    annotate $build_dir/5_4_fix_round$round.spef
+    set figures [fix_summary "round $round, extracted"]
+    set round_merit [merit $figures]
+    if {$round_merit > $best_merit} {
+        set best_stage 5_4_fix_round$round
+        set best_merit $round_merit
+    }
+    puts [format "fix: round %d merit %.1f, best %s (%.1f)" $round $round_merit $best_stage $best_merit]
+    if {$round_merit >= 0} {
+        break
+    }
+}
 
 # ------------------------------------------------------------------------------
-# Timing on the new extraction
+# Result
 # ------------------------------------------------------------------------------
 
-exec env TOP_FIX_EXTRACT=1 openroad -no_init -no_splash -exit -threads $::env(TOP_THREADS) \
-    [info script] >@ stdout 2>@ stderr
-annotate $build_dir/5_4_fix.spef
-fix_summary "extracted"
+# The rounds' own databases stay for reading; the stage's result is the best.
+report_check_types -max_slew -max_capacitance -violators
+report_checks -path_delay max -corner ss -group_path_count 10 -endpoint_path_count 1 -digits 1
+puts [format "fix: the result is %s (merit %.1f)" $best_stage $best_merit]
+file copy -force $build_dir/$best_stage.odb $build_dir/5_4_fix.odb
+file copy -force $build_dir/$best_stage.spef $build_dir/5_4_fix.spef
