@@ -231,7 +231,11 @@ scan_in, scan_out of the hclk chain      hclk   100 ps           100 ps
 =======================================  =====  ===============  ===============
 
 The minimum delay is 0 on every port. scan_en and test_mode carry their
-budget against hclk as well. rst_n is bounded to 943 ps from the port to
+budget against hclk as well. The delays count from the clock arrival at the
+top's register nearest the mean arrival of the top's own registers, the
+partitions and SRAMs being blocks, as sign-off takes it. The flat timing
+check names sign-off's register for each clock, mode and corner, since a
+flat session's mean would count every partition register too. rst_n is bounded to 943 ps from the port to
 every flop and to in_ready, stat_ready, dx_valid and drain_valid, which it
 forces low at once, and its hold is not checked.
 

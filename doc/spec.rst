@@ -1011,6 +1011,17 @@ a buffer out of the netlist and routes again only the nets that changed.
 Its sign-off reads SIGNOFF OPEN with 26 checks passing: routing, lvs and
 drc pass, setup is +1.3 ps at SS and hold +8.0 ps at FF; one pin is
 0.23 ps over its slew limit and the IR check stays open on its model, both
-on pending rows. Flat timing fails by 4.4 ps at three registers inside a
-partition behind the drain address broadcast.
+on pending rows. Flat timing failed by 4.4 ps at three scan heads inside a
+partition, reached from the top's scan_in ports; the flat session had
+taken another reference register for the port budgets than sign-off,
+clocked 11.4 ps later. The flat check now takes sign-off's register (run
+checks-3), and passes on the same layouts.
+
+Run signoff-7 built the top's fix stage again on signoff-6's ECO result at
+commit 51acd0c. The stage mends the timer's slew violators by sizing their
+drivers before it repairs, and judges each round on its own extraction.
+The pin over its slew limit is mended and every electrical item passes;
+setup stays +1.3 ps at SS and hold +8.0 ps at FF, and flat timing passes
+(+5.3 ps setup at SS, +6.1 ps hold at FF). The IR check stays open on its
+model.
 

@@ -304,6 +304,17 @@ A dash means the stage was not reached.
      - 0
      - 0
      - 4,905
+   * - signoff-7
+     - lnb_top
+     - 51acd0c, from the fix stage in signoff-6's build folder
+     - GDS, whole sign-off (FAIL: two stale pending rows, removed in
+       ef01c6e; ir tool row open; electrical alone passes)
+     - +1.3
+     - 0
+     - +8.0 (FF)
+     - 0
+     - 0
+     - 4,905
    * - size-1
      - both
      - abc74f0
@@ -329,4 +340,6 @@ SDC in top-route-7.rst, and its two fixes at the tree and global route in
 top-route-8.rst (with top-route-9), and the third closing run from an empty
 build folder in signoff-5.rst, the partitions' edge bands and the fix stage
 in top-route-10.rst, and the top built again on them with its sign-off in
-signoff-6.rst.
+signoff-6.rst, the flat timing check on sign-off's reference registers in
+checks-3.rst, the fix stage in rounds with its sign-off in signoff-7.rst,
+and the fourth closing run from an empty build folder in signoff-8.rst.

@@ -79,6 +79,10 @@ the scan shift had run 35 minutes, rather than one after another.
 
 Flat timing reads setup inside a partition 4 to 6 ps worse than its view
 does, and the top's +1.3 ps at a partition pin leaves no room for that.
+(This reading was wrong: the three misses are scan heads reached from
+scan_in, and the flat session had taken another reference register for
+the port budgets than sign-off, 11.4 ps later; with sign-off's register
+flat timing passes on this run's layouts, run checks-3.)
 The partition's own sign-off of that run is signoff-5's (SIGNOFF PASS, 27
 checks), and the run from an empty folder described above gave the same.
 

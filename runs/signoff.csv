@@ -19,7 +19,7 @@ lnb_top,bench_row_cycles,512
 lnb_top,bench_short_row_cycles,86
 lnb_top,bench_workload_end_ns,133710
 lnb_top,bench_workload_start_ns,127372
-lnb_top,cell_area_um2,4905.31
+lnb_top,cell_area_um2,4905.47
 lnb_top,core_area_um2,174818
 lnb_top,die_area_um2,175777
 lnb_top,excepted_endpoints,322

@@ -10,9 +10,9 @@ later. FP32 gamma and beta gradient partials are kept over a step and
 drained at its end. It is hardened as two levels: the partition lnb_part
 (six copies) and the top lnb_top.
 
-![Routed top lnb_top with six partitions (run signoff-6)](runs/signoff-6.png)
+![Routed top lnb_top with six partitions (run signoff-7)](runs/signoff-7.png)
 
-The routed top of run signoff-6: six partitions in two rows of
+The routed top of run signoff-7: six partitions in two rows of
 three, the stream pipeline and the clock trunk in the south strip,
 AHB-Lite and the resets in the west band, clk at the south end of the west
 edge.
@@ -24,21 +24,23 @@ from an empty build folder (runs/release-1.rst). The partition lnb_part is
 signed off: SIGNOFF PASS in both modes, and with the release bars. The top
 lnb_top is **not signed off**.
 
-The latest run is signoff-6 (runs/signoff-6.rst): the top built again by
-`make` from its global route at commit 39abf5e, in the build folder of the
-closing run signoff-5, on signoff-5's partition and tree. A `make signoff`
-from an empty build folder of the same flow without the fix stage (commit
-26f1b64) gave the same partition (SIGNOFF PASS, 27 checks) and the same
-top, byte for byte, up to the ECO, and was stopped there. The top now
-reads SIGNOFF OPEN with 26 checks passing: routing, lvs and drc pass, since
-the top obstructs the band between each partition's edge and its view's
-obstruction ahead of the global route (signoff-5's short came from a guide
-into that band, run top-route-10); slack passes (setup +1.3 ps at SS, hold
-+8.0 ps at FF), after a fix stage that took a setup path's detour through a
-buffer out of the netlist (-19.4 ps before it). Open, on pending rows: one
-pin 0.23 ps over its slew limit, and the IR check on its `tool:` row. Flat
-timing fails by 4.4 ps inside g_part[2]. The released databases, GDS and
-views are release-1's.
+The latest run is signoff-7 (runs/signoff-7.rst): the top's fix stage,
+final stage and GDS built again by `make` at commit 51acd0c in the build
+folder of signoff-6, on signoff-6's partition, views, tree, routes and
+ECO. The fix stage now mends the timer's slew violators by sizing their
+drivers before it repairs, and judges each round on its own extraction;
+the pin that signoff-6 left 0.23 ps over its slew limit is mended, and
+every slew and capacitance item passes. The top reads SIGNOFF FAIL with 26
+checks passing, failed only on the two pending rows of that pin, which the
+run read before they were removed (commit ef01c6e); electrical run alone
+with the rows removed passes. Slack passes (setup +1.3 ps at SS, hold
++8.0 ps at FF). Open: the IR check on its `tool:` row. Flat timing passes
+(setup +5.3 ps at SS, hold +6.1 ps at FF) now that it takes sign-off's
+reference register for the port budgets (run checks-3); signoff-6's flat
+misses came from the flat session's own choice of that register. A `make
+signoff` from an empty build folder at commit ef01c6e (run signoff-8) had
+not ended when this was written (see its record). The released databases,
+GDS and views are release-1's.
 
 The RTL is frozen (Specification, section 17); the assertions' reset
 guards changed after the freeze, with no logic behind them.
@@ -46,32 +48,33 @@ guards changed after the freeze, with no logic behind them.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 27 checks; 28 with --release (release-1) | signoff-4, release-1 |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass; electrical (1 pin 0.23 ps over, pending row), IR (tool model) | signoff-6 |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 26 checks pass; electrical (two pending rows read before their removal, nothing under them; passes alone without them), IR open (tool model) | signoff-7 |
 | Sign-off, top, released | SIGNOFF PASS | SIGNOFF FAIL: 20 checks pass; electrical (1 pin), routing (2 nets on M8), IR (tool model) | release-1 |
-| Setup at SS | 0 ps | +25.0 ps (partition, signoff-5), +1.3 ps (top) | signoff-6 |
-| Hold | 0 ps | +6.1 ps (partition, signoff-5); top +23.1 ps at SS, +13.8 ps at TT, +8.0 ps at FF | signoff-6 |
-| Clock-pin slew at TT | at most 60 ps | 58.0 ps (partition, signoff-5), 42.4 ps (top) | signoff-6 |
-| Port-register skew | 5% of the period (47 ps) | 34.5 ps (partition, signoff-5), 43.7 ps (top) | signoff-6 |
-| Top register clock arrival at SS | (design aim about 500 ps) | 685.2 ps (mean) | signoff-6 |
-| Slew at SS | at most 320 ps | partition 0 pins over (signoff-5); top 1 pin at 320.2 ps | signoff-6 |
+| Setup at SS | 0 ps | +25.0 ps (partition, signoff-5), +1.3 ps (top) | signoff-7 |
+| Hold | 0 ps | +6.1 ps (partition, signoff-5); top +23.1 ps at SS, +13.8 ps at TT, +8.0 ps at FF | signoff-7 |
+| Clock-pin slew at TT | at most 60 ps | 58.0 ps (partition, signoff-5), 42.4 ps (top) | signoff-7 |
+| Port-register skew | 5% of the period (47 ps) | 34.5 ps (partition, signoff-5), 43.7 ps (top) | signoff-7 |
+| Top register clock arrival at SS | (design aim about 500 ps) | 685.2 ps (mean) | signoff-7 |
+| Slew at SS | at most 320 ps | 0 pins over at both levels (partition signoff-5, top signoff-7) | signoff-7 |
 | Slew at a partition input | at most 100 ps (the partition's views) | within 100 ps at every input (worst 99.8 ps) | signoff-4 |
-| Static IR drop | 1.5% per level | 0.95% (partition, signoff-5); top 6.12% by the tool's model (signoff-6), 0.33% at its own cells (release-1) | signoff-6, release-1 |
-| Off-list instances | 0 | 0 at both levels | signoff-5, signoff-6 |
-| SLVT share, without fill, decap and taps | at most 28% | 9.72% (partition, signoff-5), 1.56% (top) | signoff-6 |
+| Static IR drop | 1.5% per level | 0.95% (partition, signoff-5); top 6.12% by the tool's model (signoff-7), 0.33% at its own cells (release-1) | signoff-7, release-1 |
+| Off-list instances | 0 | 0 at both levels | signoff-5, signoff-7 |
+| SLVT share, without fill, decap and taps | at most 28% | 9.72% (partition, signoff-5), 1.55% (top) | signoff-7 |
 | Partition utilization | 53% | 52.6% routed | signoff-4 |
 | Channels between partitions | at most 12 um | 11.988 um and 12.0 um | release-1 |
-| Power on the workload window | (reported) | 83.4 mW per partition, 516.5 mW for the top with six partitions | signoff-5, signoff-6 |
+| Power on the workload window | (reported) | 83.4 mW per partition, 516.5 mW for the top with six partitions | signoff-5, signoff-7 |
 | Cycles per row of 512 columns per partition | at most 512 | 512 | signoff-4, workload run |
 | Cycles per 512-column row | at most 86 | 86 at 6 partitions | signoff-4, short run |
 | Mutants caught | 26 of 30, 14 of 20 | 28 of 30 at both levels; control 15 of 20 (partition), 20 of 20 (top) | signoff-4 |
 | Coverage of lines and branches | 90% | 100% and 97.6% (partition), 99.6% and 98.5% (top) | signoff-4 |
-| Own checks | pass | scan shift, four-state, clock slew and the top's floorplan check pass; flat timing fails (setup -4.4 ps at SS, 3 endpoints inside g_part[2]) | signoff-6 |
+| Own checks | pass | scan shift, four-state, flat timing (setup +5.3 ps at SS, hold +6.1 ps at FF), clock slew and the top's floorplan check pass | signoff-7 |
 
-The figures above are from run signoff-6 (the top at commit 39abf5e), from
-the closing run signoff-5 (the partition), from signoff-4 at commit b965a62
-and from the closing run release-1 at commit ee20c53 where a row names
-them; the partition's figures are the same in signoff-4, signoff-5 and the
-run from an empty folder of signoff-6.
+The figures above are from run signoff-7 (the top with the fix stage of
+commit 51acd0c, the flat timing check of commit 259881c), from the closing
+run signoff-5 (the partition), from signoff-4 at commit b965a62 and from the
+closing run release-1 at commit ee20c53 where a row names them; the
+partition's figures are the same in signoff-4, signoff-5 and the run from
+an empty folder of signoff-6.
 The partition count is 6, the count nearest the planned chip size at the
 measured partition size (run synth-1): 42 SRAM macros, rows of 512 to 3,072
 columns.
@@ -80,27 +83,19 @@ columns.
 
 Each miss has a row in signoff/pending with its figure and cause.
 
-- The top's electrical check is open on one pin: place14541/A at 320.2 ps
-  against 320 ps at SS (signoff-6). The fix stage repairs slew on the
-  ECO's parasitics before it routes again, and does not mend the pins that
-  its own reroute leaves over; no attempt yet.
-- Flat timing fails on the top of signoff-6: setup -4.4 ps at SS at three
-  registers inside g_part[2] (drn_addr_q[5] and two more), whose partition
-  pins sign-off reads at +1.3 ps by the views; flat timing reads setup
-  inside a partition 4 to 6 ps worse than the views do. The path is the
-  drain address broadcast, one register in u_drain feeding all six
-  partitions.
 - The ECO's rounds route every net again, and setup moved by 22 ps between
   two rounds with 39 cells changed (run top-route-10); the top's setup is
-  at the mercy of that spread.
-- The detailed router's last report in signoff-6 keeps one marker: a wire
+  at the mercy of that spread. The fix stage routes only the nets that it
+  changed, and still moved by -38 ps (estimate +12.3 ps, extracted
+  -32.9 ps) in an attempt that changed 37 cells (run signoff-7).
+- The detailed router's last report in signoff-6 and signoff-7 keeps one marker: a wire
   of net20544 across the edge band of g_part[1], 43 nm inside the
   partition's outline and 0.5 um from the partition's own obstruction.
   The final stage removes the band obstructions before the final database,
   since they are not layout, and sign-off's router check, run afresh on
   that database, reads 0 markers.
 - Thin margins: the top's setup slack is +1.3 ps at SS and its
-  port-register skew 43.7 ps against 47 ps (signoff-6; 30.9 ps in
+  port-register skew 43.7 ps against 47 ps (signoff-7; 30.9 ps in
   signoff-4, whose tree repair added fewer hold buffers), and the
   partition's register clock-pin slew is 58.0 ps against 60 ps. The 58.0 ps are 7
   registers of one leaf that the partition's tree builder made across
@@ -111,21 +106,25 @@ Each miss has a row in signoff/pending with its figure and cause.
   the flow (commit 7e56b6b), and signoff-4 has no pin over any slew limit.
 - Top IR drop: the check draws each partition's 83.4 mW at one node at its
   centre, so the partition's whole current runs along its own M6 pin
-  straps into that point (6.12% on VDD, 5.64% on VSS in signoff-4, signoff-5 and signoff-6, the
-  same in both rows). The top's own cells see at most 0.33% and 0.38% in
+  straps into that point (6.12% on VDD, 5.64% on VSS in signoff-4 to
+  signoff-7, the same in both rows). The top's own cells see at most 0.33% and 0.38% in
   the same analysis (release-1). This is held to be the tool's model, not
   the grid, and stands as a `tool:` row; no own IR check stands in, and the
   figure of the top's own cells is read from the sign-off's own voltage
-  file. Tried again on signoff-3's top, in signoff-4, signoff-5 and
-  signoff-6 (signoff 1.6d) with the same result.
+  file. Tried again on signoff-3's top, in signoff-4, signoff-5,
+  signoff-6 and signoff-7 (signoff 1.6d) with the same result.
 - The top's registers sit at about 685 ps of clock insertion delay at SS
-  (signoff-6), set by the farthest north partition, against the aim of
+  (signoff-7), set by the farthest north partition, against the aim of
   about 500 ps.
 - The top's flow does not stop on violations that the detailed router
   leaves (it writes them to 5_2_route_drc.rpt, 5_3_eco_drc.rpt and
   5_4_fix_drc.rpt); sign-off finds them (signoff-5).
-- The fix stage's summary procedure has the shape of the ECO's; they are
-  two copies until the ECO stage changes again.
+- Repeated code between the ECO and fix stages: the fix stage's summary
+  and reroute procedures have the shape of the ECO's, and the slew mending
+  procedures of flow/lnb_top/mend.tcl, which the fix stage sources, are a
+  copy of the ECO's own (found by the project's duplicate search). They
+  become one copy when the ECO stage changes next; it was left as it is
+  so that the closing run's ECO stays the one of signoff-6 and signoff-7.
 - The stages' content signatures hold absolute paths (the cell list's
   make and Tcl files), so a checkout at another path reruns the top from
   synthesis.
