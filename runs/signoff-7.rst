@@ -124,3 +124,17 @@ capacitance limit at SS, TT and FF in both modes.
 
 .. image:: signoff-7.png
    :alt: Routed top of signoff-7
+
+5. One procedure file for the ECO and fix stages
+------------------------------------------------
+
+After this run the ECO and fix stages were given one file of shared
+procedures (flow/lnb_top/repair.tcl: extraction, figures, merit, reroute
+of given nets and slew mending), in place of the copies that the
+project's duplicate search had found. The ECO and fix stages were then
+built again by ``make`` in this run's folder on that code (11:05 to
+12:37 UTC, 6 threads). The ECO's database and both of its rounds'
+databases are byte for byte this run's, and its extractions differ only in
+their date line. The fix stage's database and its round's are byte for
+byte this run's as well, and so are its extraction but for its date line
+and the final database.

@@ -18,4 +18,29 @@ that commit still held the pending rows of the slew pin that the fix stage
 now mends, and sign-off fails a pending row with nothing under it.
 
 The run had not ended when this record was written; what it had reached
-is below.
+is below. Until 10:27 it ran beside signoff-7's sign-off and own checks,
+and beside a landing check from 10:18 to 10:36, so its stages took longer
+than in signoff-5.
+
+1. Partition
+------------
+
+The cell list and the partition's layout, views and GDS ran from 08:34 to
+10:28 UTC, and its sign-off from 10:28 to 10:56: SIGNOFF PASS, 27 checks
+passing (not applicable: lock, frozen, antenna, rebuilt, levels, faults,
+record), with signoff-5's figures: setup +25.0 ps and hold +6.1 ps, 83.4 mW
+on the workload window. The partition's three timing views and its
+abstract are byte for byte those that signoff-6 and signoff-7 were built
+on (compared with cmp). Its final database and GDS have the sizes of
+signoff-5's but not their bytes (20.6 million of 152.9 million bytes of
+the database differ, and 1,014 bytes of the GDS); the cause was not
+traced, and the views and every sign-off figure are the same.
+
+2. Top
+------
+
+The top's layout began at 10:28 UTC. Its databases after the floorplan,
+placement, tree, global route (11:30) and detailed route (12:00) are byte
+for byte those of signoff-6 and signoff-7 (compared with cmp), and so is
+the detailed route's extraction but for its date line. Its synthesized netlist differs only in the
+source paths that Yosys writes into its attributes (the checkout's folder).

@@ -18,36 +18,12 @@
 
 source flow/lnb_top/common.tcl
 source flow/common/eco.tcl
-source flow/lnb_top/mend.tcl
-
-# Extraction drops the router's patches, so it runs in a session of its own
-# on the database as written.
-if {[info exists ::env(TOP_FIX_EXTRACT)]} {
-    set stage $::env(TOP_FIX_EXTRACT)
-    load_stage $stage
-    extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules
-    write_spef $build_dir/$stage.spef
-    exit
-}
-
-proc annotate {spef} {
-    foreach corner {ss ff} {
-        read_spef -corner $corner $spef
-    }
-}
-
-proc fix_summary {label} {
-    set figures [list [worst_slack -max -corner ss] [worst_slack -min -corner ss] [worst_slack -min -corner ff] \
-        [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
-    puts [format "fix %-20s setup SS %7.1f ps  hold SS %7.1f ps  hold FF %7.1f ps  slew %d  load %d" \
-        $label {*}$figures]
-    return $figures
-}
+source flow/lnb_top/repair.tcl
 
 # The parasitics come before the SDC, as in the ECO, so that the port
 # budgets' reference register is the one that sign-off takes.
 load_stage 5_3_eco {ss ff}
-annotate $build_dir/5_3_eco.spef
+annotate 5_3_eco
 set ::clock_tree_built 1
 read_sdc constraints/lnb_top.sdc
 set test_enables [get_ports {scan_en test_mode}]
@@ -134,14 +110,6 @@ set fix_setup_target 0.0
 set fix_setup_margin 5.0
 set fix_rounds 3
 
-# A round's merit: the shortfall against the setup target and the hold misses
-# (ps), and 1 ps more for each slew or load violation.
-proc merit {figures} {
-    global fix_setup_target
-    lassign $figures setup hold_ss hold_ff slews loads
-    expr {min($setup - $fix_setup_target, 0) + min($hold_ss, 0) + min($hold_ff, 0) - $slews - $loads}
-}
-
 proc route_changed {block rewired changed} {
     global build_dir
     set nets {}
@@ -156,22 +124,12 @@ proc route_changed {block rewired changed} {
             }
         }
     }
-    dict for {name net} $nets {
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
     puts "fix: [dict size $nets] nets routed again"
-    set_routing_layers -signal M2-M7 -clock M4-M7
-    set failed [catch {eco_detailed_route $block $build_dir/5_4_fix_drc.rpt} message]
-    set_routing_layers -signal M2-M8 -clock M4-M7
-    if {$failed} {
-        error $message
-    }
+    route_nets $block [dict values $nets] $build_dir/5_4_fix_drc.rpt
 }
 
 set best_stage 5_3_eco
-set best_merit [merit [fix_summary "before"]]
+set best_merit [merit [summary fix "before"] $fix_setup_target]
 for {set round 1} {$round <= $fix_rounds} {incr round} {
     set before [eco_snapshot $block]
     global_route -start_incremental
@@ -182,7 +140,7 @@ for {set round 1} {$round <= $fix_rounds} {incr round} {
     repair_design -slew_margin 2 -cap_margin 2
     repair_timing -setup -setup_margin $fix_setup_margin -skip_buffering -skip_gate_cloning \
         -skip_buffer_removal -skip_last_gasp
-    fix_summary "round $round, estimate"
+    summary fix "round $round, estimate"
     eco_legalize $block $before
     set changed [eco_changed $block $before]
     puts "fix: round $round, [llength $changed] cells new, resized or moved, [llength $rewired] nets rewired"
@@ -194,11 +152,10 @@ for {set round 1} {$round <= $fix_rounds} {incr round} {
     route_changed $block $rewired $changed
     save_stage 5_4_fix_round$round
 
-    exec env TOP_FIX_EXTRACT=5_4_fix_round$round openroad -no_init -no_splash -exit \
-        -threads $::env(TOP_THREADS) [info script] >@ stdout 2>@ stderr
-    annotate $build_dir/5_4_fix_round$round.spef
-    set figures [fix_summary "round $round, extracted"]
-    set round_merit [merit $figures]
+    extract 5_4_fix_round$round
+    annotate 5_4_fix_round$round
+    set figures [summary fix "round $round, extracted"]
+    set round_merit [merit $figures $fix_setup_target]
     if {$round_merit > $best_merit} {
         set best_stage 5_4_fix_round$round
         set best_merit $round_merit

@@ -112,8 +112,8 @@ $(eval $(call top_stage,3_place,$(TOP_BUILD)/2_4_scan.odb flow/common/scan.tcl,p
 $(eval $(call top_stage,4_cts,$(TOP_BUILD)/3_place.odb,cts))
 $(eval $(call top_stage,5_1_grt,$(TOP_BUILD)/4_cts.odb,global_route))
 $(eval $(call top_stage,5_2_route,$(TOP_BUILD)/5_1_grt.odb,detail_route))
-$(eval $(call top_stage,5_3_eco,$(TOP_BUILD)/5_2_route.odb flow/common/eco.tcl,eco))
-$(eval $(call top_stage,5_4_fix,$(TOP_BUILD)/5_3_eco.odb $(TOP_BUILD)/5_3_eco.spef flow/common/eco.tcl flow/lnb_top/mend.tcl,fix))
+$(eval $(call top_stage,5_3_eco,$(TOP_BUILD)/5_2_route.odb flow/common/eco.tcl flow/lnb_top/repair.tcl,eco))
+$(eval $(call top_stage,5_4_fix,$(TOP_BUILD)/5_3_eco.odb $(TOP_BUILD)/5_3_eco.spef flow/common/eco.tcl flow/lnb_top/repair.tcl,fix))
 $(eval $(call top_stage,6_final,$(TOP_BUILD)/5_4_fix.odb,final))
 
 top-floorplan: $(TOP_BUILD)/2_1_floorplan.odb

@@ -1,10 +1,79 @@
 # ==============================================================================
-# mend.tcl : lnb_top slew mending on a routed database
+# repair.tcl : lnb_top procedures of the ECO and fix stages on the routed top
 # ==============================================================================
 
-# Sourced by the fix stage after the ECO. The ECO stage holds the same
-# procedures in its own script, since it has not changed since they were
-# written there; the two are one copy once it changes again.
+# Sourced by eco.tcl and fix.tcl after flow/lnb_top/common.tcl and
+# flow/common/eco.tcl.
+
+# ------------------------------------------------------------------------------
+# Extraction, parasitics and figures
+# ------------------------------------------------------------------------------
+
+# Extraction drops the router's patches, so it runs in a session of its own
+# on the database as written: the stage's script runs again with
+# TOP_EXTRACT naming the database, and stops here.
+if {[info exists ::env(TOP_EXTRACT)]} {
+    set stage $::env(TOP_EXTRACT)
+    load_stage $stage
+    extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules
+    write_spef $build_dir/$stage.spef
+    exit
+}
+
+proc extract {stage} {
+    exec env TOP_EXTRACT=$stage openroad -no_init -no_splash -exit -threads $::env(TOP_THREADS) \
+        [info script] >@ stdout 2>@ stderr
+}
+
+proc annotate {stage} {
+    global build_dir
+    foreach corner {ss ff} {
+        read_spef -corner $corner $build_dir/$stage.spef
+    }
+}
+
+# Worst setup and hold slack, and the slew and load violations. The fanout
+# count is left out: sta::max_fanout_violation_count crashed in
+# CheckFanouts::check on this design, and sign-off counts fanout itself.
+proc summary {stage label} {
+    set figures [list [worst_slack -max -corner ss] [worst_slack -min -corner ss] [worst_slack -min -corner ff] \
+        [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+    puts [format "%s %-20s setup SS %7.1f ps  hold SS %7.1f ps  hold FF %7.1f ps  slew %d  load %d" \
+        $stage $label {*}$figures]
+    return $figures
+}
+
+# A round's merit: the shortfall of setup against a target and the hold
+# misses (ps), and 1 ps more for each slew or load violation.
+proc merit {figures {setup_target 0.0}} {
+    lassign $figures setup hold_ss hold_ff slews loads
+    expr {min($setup - $setup_target, 0) + min($hold_ss, 0) + min($hold_ff, 0) - $slews - $loads}
+}
+
+# ------------------------------------------------------------------------------
+# Detailed route of the given nets
+# ------------------------------------------------------------------------------
+
+# The nets lose their wires and are routed again along the incremental
+# global route. The detailed router takes its top layer from the global
+# router's range, and M8 stays for the supply.
+proc route_nets {block nets report} {
+    foreach net $nets {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    set_routing_layers -signal M2-M7 -clock M4-M7
+    set failed [catch {eco_detailed_route $block $report} message]
+    set_routing_layers -signal M2-M8 -clock M4-M7
+    if {$failed} {
+        error $message
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Slew
+# ------------------------------------------------------------------------------
 
 # Pins over their slew limit, as the timer reports them
 proc slew_violators {} {

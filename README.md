@@ -119,12 +119,6 @@ Each miss has a row in signoff/pending with its figure and cause.
 - The top's flow does not stop on violations that the detailed router
   leaves (it writes them to 5_2_route_drc.rpt, 5_3_eco_drc.rpt and
   5_4_fix_drc.rpt); sign-off finds them (signoff-5).
-- Repeated code between the ECO and fix stages: the fix stage's summary
-  and reroute procedures have the shape of the ECO's, and the slew mending
-  procedures of flow/lnb_top/mend.tcl, which the fix stage sources, are a
-  copy of the ECO's own (found by the project's duplicate search). They
-  become one copy when the ECO stage changes next; it was left as it is
-  so that the closing run's ECO stays the one of signoff-6 and signoff-7.
 - The stages' content signatures hold absolute paths (the cell list's
   make and Tcl files), so a checkout at another path reruns the top from
   synthesis.
