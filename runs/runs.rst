@@ -315,6 +315,17 @@ A dash means the stage was not reached.
      - 0
      - 0
      - 4,905
+   * - signoff-8
+     - both
+     - ef01c6e, make signoff from an empty build folder
+     - partition sign-off (PASS); top to its ECO when the session ended,
+       not finished
+     - +25.0 (partition)
+     - 0
+     - +6.1 (partition)
+     - \-
+     - \-
+     - \-
    * - size-1
      - both
      - abc74f0

@@ -17,8 +17,7 @@ and the fix stage had changed, and one at 51acd0c (08:29 to 08:33), since
 that commit still held the pending rows of the slew pin that the fix stage
 now mends, and sign-off fails a pending row with nothing under it.
 
-The run had not ended when this record was written; what it had reached
-is below. Until 10:27 it ran beside signoff-7's sign-off and own checks,
+The run did not end within the session; what it reached is below. Until 10:27 it ran beside signoff-7's sign-off and own checks,
 and beside a landing check from 10:18 to 10:36, so its stages took longer
 than in signoff-5.
 
@@ -42,5 +41,13 @@ traced, and the views and every sign-off figure are the same.
 The top's layout began at 10:28 UTC. Its databases after the floorplan,
 placement, tree, global route (11:30) and detailed route (12:00) are byte
 for byte those of signoff-6 and signoff-7 (compared with cmp), and so is
-the detailed route's extraction but for its date line. Its synthesized netlist differs only in the
+the detailed route's extraction but for its date line. The ECO's first
+round (12:31 UTC), which signoff-6 and signoff-7 took as the ECO's result,
+is byte for byte theirs too, and its extraction but for its date line.
+
+The session ended at about 13:10 UTC with the ECO's second round in
+progress, and every run stopped with it: the top's fix stage, final stage, GDS and
+sign-off, the own checks and the hand-off of this run were not reached.
+The partition's sign-off and the top's stages up to the ECO's first round
+stand as above. Its synthesized netlist differs only in the
 source paths that Yosys writes into its attributes (the checkout's folder).

@@ -38,8 +38,10 @@ with the rows removed passes. Slack passes (setup +1.3 ps at SS, hold
 (setup +5.3 ps at SS, hold +6.1 ps at FF) now that it takes sign-off's
 reference register for the port budgets (run checks-3); signoff-6's flat
 misses came from the flat session's own choice of that register. A `make
-signoff` from an empty build folder at commit ef01c6e (run signoff-8) had
-not ended when this was written (see its record). The released databases,
+signoff` from an empty build folder at commit ef01c6e (run signoff-8)
+passed the partition's sign-off (27 checks) and built the top up to its
+ECO byte for byte as signoff-7's, and ended there with the session; its
+top sign-off was not reached. The released databases,
 GDS and views are release-1's.
 
 The RTL is frozen (Specification, section 17); the assertions' reset
