@@ -111,10 +111,12 @@ Each miss has a row in signoff/pending with its figure and cause.
   straps into that point (6.12% on VDD, 5.64% on VSS in signoff-4 to
   signoff-7, the same in both rows). The top's own cells see at most 0.33% and 0.38% in
   the same analysis (release-1). This is held to be the tool's model, not
-  the grid, and stands as a `tool:` row; no own IR check stands in, and the
-  figure of the top's own cells is read from the sign-off's own voltage
-  file. Tried again on signoff-3's top, in signoff-4, signoff-5,
-  signoff-6 and signoff-7 (signoff 1.6d) with the same result.
+  the grid, and stands as a `tool:` row. In its place `make check-ir-cells`
+  (run by `make signoff` after the top's sign-off) reads sign-off's voltage
+  files and fails where a cell of the top's own is over the top's 1.5%; on
+  signoff-7's files it reads 0.46% (VDD) and 0.44% (VSS). Tried again on
+  signoff-3's top, in signoff-4, signoff-5, signoff-6 and signoff-7
+  (signoff 1.6d) with the same result.
 - The top's registers sit at about 685 ps of clock insertion delay at SS
   (signoff-7), set by the farthest north partition, against the aim of
   about 500 ps.
@@ -172,7 +174,7 @@ run --early`. Other targets:
 | make top-gds | lnb_top to GDS (needs the partition's views and GDS) |
 | make signoff | both levels to GDS, both sign-off runs with --record, the project's checks and the hand-off; the closing run took 4 h 30 min (signoff-4) |
 | make size-table | cells per RTL module of both levels from a hierarchical synthesis (the module cell counts document) |
-| make checks | the project's own checks (scan shift, four-state, flat timing, clock slew) |
+| make checks | the project's own checks (scan shift, four-state, flat timing, clock slew, IR drop at the top's own cells) |
 | make handoff | the views of both levels, the cell-list script and reports, and a manifest, in build/handoff |
 | make checks-bad | each own check on a bad input, which must fail |
 
