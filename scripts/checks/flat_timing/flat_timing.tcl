@@ -2,6 +2,11 @@
 # flat_timing.tcl : setup and hold across both levels, one corner
 # ==============================================================================
 
+# Port budgets count from sign-off's reference registers, never from the
+# flat session's own mean arrival.
+if {![info exists ::env(FLAT_PORT_REFERENCE)] || $::env(FLAT_PORT_REFERENCE) eq ""} {
+  error "flat: FLAT_PORT_REFERENCE is not set"
+}
 source [file join [file dirname [info script]] load.tcl]
 
 set report [flat_input FLAT_REPORT]

@@ -66,8 +66,11 @@ if {[info exists ::env(FLAT_BLOCK)] && $::env(FLAT_BLOCK) ne ""} {
 set ::clock_tree_built 1
 # Sign-off's reference register for each clock's port budgets ({clock pin
 # ...}), since a flat session's mean arrival counts every partition register
-# too (the top's SDC reads port_reference).
-set ::port_reference [dict create {*}[flat_input FLAT_PORT_REFERENCE]]
+# too (the top's SDC reads port_reference). The clock slew check times no
+# port and names none.
+if {[info exists ::env(FLAT_PORT_REFERENCE)]} {
+  set ::port_reference [dict create {*}[flat_input FLAT_PORT_REFERENCE]]
+}
 foreach sdc [flat_files FLAT_SDC] {
   read_sdc $sdc
 }
