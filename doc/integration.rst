@@ -305,16 +305,17 @@ following table shows. The drop of the chip grid above M9 is outside this
 budget.
 
 =========  ===================================  =====  =====================
-Level      Fed at                               Share  Measured (release-1)
+Level      Fed at                               Share  Measured (signoff-9)
 =========  ===================================  =====  =====================
-lnb_top    M9 pins to the partitions' M6 pins   1.5%   0.33% (own cells)
+lnb_top    M9 pins to the partitions' M6 pins   1.5%   0.46% (own cells)
 lnb_part   M6 pins to the cells                 1.5%   0.95%
 =========  ===================================  =====  =====================
 
 The top's figure is that of its own cells. The sign-off check of the top
 draws each partition's current at one node at the partition's centre and
-reads 6.14% there, along the partition's own M6 straps, which the
-partition's share covers.
+reads 6.12% there, along the partition's own M6 straps, which the
+partition's share covers. The top's figure is read from that check's
+voltage files by the project's own IR check (make check-ir-cells).
 
 The SRAM macros are estimated at 147 mW in all (6 mW per 256x128 and 2.5 mW
 per 128x64).

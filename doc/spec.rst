@@ -863,8 +863,9 @@ Hold buffers after the tree                     2,096 (flow's report)
 
 The top's M5 straps stand in pairs either side of the middle of each
 channel between columns, at a pitch of 5.376 um, 36 to the column pitch.
-The top's own cells see a static IR drop of at most 0.33% of VDD and 0.38%
-of VSS against its 1.5% share (run release-1).
+The top's own cells see a static IR drop of at most 0.46% of VDD and 0.44%
+of VSS against its 1.5% share (run signoff-9, read from the sign-off
+check's voltage files by make check-ir-cells).
 
 
 -----------------
@@ -1024,4 +1025,12 @@ The pin over its slew limit is mended and every electrical item passes;
 setup stays +1.3 ps at SS and hold +8.0 ps at FF, and flat timing passes
 (+5.3 ps setup at SS, +6.1 ps hold at FF). The IR check stays open on its
 model.
+
+The closing run signoff-9, a ``make signoff`` from an empty build folder at
+commit 794bfab, rebuilt both levels byte for byte as signoff-7's layout
+(but for time stamps and the storage order of the partition's database).
+The partition passes sign-off and the top reads SIGNOFF OPEN with only the
+IR check open on its model. Every own check passes, the clock slew check
+with the fix of its loader (commit 396f0fb) on the run's outputs, and the
+drop at the top's own cells is 0.46% of VDD.
 

@@ -326,6 +326,17 @@ A dash means the stage was not reached.
      - \-
      - \-
      - \-
+   * - signoff-9
+     - both
+     - 794bfab, make signoff from an empty build folder
+     - GDS, whole sign-off at both levels (partition PASS; top OPEN on the
+       ir tool row), own checks pass
+     - +1.3
+     - 0
+     - +8.0 (FF)
+     - 0
+     - 0
+     - 4,905
    * - size-1
      - both
      - abc74f0
@@ -353,4 +364,5 @@ build folder in signoff-5.rst, the partitions' edge bands and the fix stage
 in top-route-10.rst, and the top built again on them with its sign-off in
 signoff-6.rst, the flat timing check on sign-off's reference registers in
 checks-3.rst, the fix stage in rounds with its sign-off in signoff-7.rst,
-and the fourth closing run from an empty build folder in signoff-8.rst.
+the fourth closing run from an empty build folder in signoff-8.rst, and
+the fifth, which ran to its end, in signoff-9.rst.

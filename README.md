@@ -10,9 +10,10 @@ later. FP32 gamma and beta gradient partials are kept over a step and
 drained at its end. It is hardened as two levels: the partition lnb_part
 (six copies) and the top lnb_top.
 
-![Routed top lnb_top with six partitions (run signoff-7)](runs/signoff-7.png)
+![Routed top lnb_top with six partitions (run signoff-9)](runs/signoff-7.png)
 
-The routed top of run signoff-7: six partitions in two rows of
+The routed top of run signoff-9, whose database is byte for byte that of
+signoff-7 (the picture is signoff-7's file): six partitions in two rows of
 three, the stream pipeline and the clock trunk in the south strip,
 AHB-Lite and the resets in the west band, clk at the south end of the west
 edge.
@@ -22,61 +23,60 @@ edge.
 Release 1.0 is declared from the closing run release-1, a `make signoff`
 from an empty build folder (runs/release-1.rst). The partition lnb_part is
 signed off: SIGNOFF PASS in both modes, and with the release bars. The top
-lnb_top is **not signed off**.
+lnb_top is **not signed off**: its IR check stays open on a `tool:` row.
 
-The latest run is signoff-7 (runs/signoff-7.rst): the top's fix stage,
-final stage and GDS built again by `make` at commit 51acd0c in the build
-folder of signoff-6, on signoff-6's partition, views, tree, routes and
-ECO. The fix stage now mends the timer's slew violators by sizing their
-drivers before it repairs, and judges each round on its own extraction;
-the pin that signoff-6 left 0.23 ps over its slew limit is mended, and
-every slew and capacitance item passes. The top reads SIGNOFF FAIL with 26
-checks passing, failed only on the two pending rows of that pin, which the
-run read before they were removed (commit ef01c6e); electrical run alone
-with the rows removed passes. Slack passes (setup +1.3 ps at SS, hold
-+8.0 ps at FF). Open: the IR check on its `tool:` row. Flat timing passes
-(setup +5.3 ps at SS, hold +6.1 ps at FF) now that it takes sign-off's
-reference register for the port budgets (run checks-3); signoff-6's flat
-misses came from the flat session's own choice of that register. A `make
-signoff` from an empty build folder at commit ef01c6e (run signoff-8)
-passed the partition's sign-off (27 checks) and built the top up to its
-ECO byte for byte as signoff-7's, and ended there with the session; its
-top sign-off was not reached. The released databases,
-GDS and views are release-1's.
+The latest run is the closing run signoff-9 (runs/signoff-9.rst), a `make
+signoff` from an empty build folder at commit 794bfab, in 4 h 56 min. The
+partition reads SIGNOFF PASS with 27 checks. The top reads SIGNOFF OPEN
+with 27 checks passing, open only on the IR check, whose `tool:` row is
+the one line of signoff/pending: setup +1.3 ps at SS, hold +8.0 ps at FF,
+0 pins over any slew or capacitance limit, 0 router markers, DRC and LVS
+clean. Scan shift, four-state, flat timing (setup +5.3 ps at SS, hold
++6.1 ps at FF), the cell list and both floorplan checks pass in the run.
+Its clock slew step failed because the check could not run (its loader
+demanded a port-budget reference that only flat timing gives, since commit
+259881c); with the fix of commit 396f0fb it passes on the run's outputs,
+and so does the IR drop at the top's own cells that stands in for the IR
+row (0.46% of VDD, 0.44% of VSS), both run after the run. Every database of both levels up to the
+top's final database is byte for byte that of signoff-7 and signoff-8 as
+far as they ran, but for time stamps and the partition database's
+storage order (run record, section 1). The released databases, GDS and
+views are release-1's.
 
 The RTL is frozen (Specification, section 17); the assertions' reset
 guards changed after the freeze, with no logic behind them.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 27 checks; 28 with --release (release-1) | signoff-4, release-1 |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 26 checks pass; electrical (two pending rows read before their removal, nothing under them; passes alone without them), IR open (tool model) | signoff-7 |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 27 checks; 28 with --release (release-1) | signoff-9, release-1 |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass; IR open on its `tool:` row (the tool's model) | signoff-9 |
 | Sign-off, top, released | SIGNOFF PASS | SIGNOFF FAIL: 20 checks pass; electrical (1 pin), routing (2 nets on M8), IR (tool model) | release-1 |
-| Setup at SS | 0 ps | +25.0 ps (partition, signoff-5), +1.3 ps (top) | signoff-7 |
-| Hold | 0 ps | +6.1 ps (partition, signoff-5); top +23.1 ps at SS, +13.8 ps at TT, +8.0 ps at FF | signoff-7 |
-| Clock-pin slew at TT | at most 60 ps | 58.0 ps (partition, signoff-5), 42.4 ps (top) | signoff-7 |
-| Port-register skew | 5% of the period (47 ps) | 34.5 ps (partition, signoff-5), 43.7 ps (top) | signoff-7 |
-| Top register clock arrival at SS | (design aim about 500 ps) | 685.2 ps (mean) | signoff-7 |
-| Slew at SS | at most 320 ps | 0 pins over at both levels (partition signoff-5, top signoff-7) | signoff-7 |
+| Setup at SS | 0 ps | +25.0 ps (partition), +1.3 ps (top) | signoff-9 |
+| Hold | 0 ps | +6.1 ps (partition); top +23.1 ps at SS, +13.8 ps at TT, +8.0 ps at FF | signoff-9 |
+| Clock-pin slew at TT | at most 60 ps | 58.0 ps (partition), 42.4 ps (top) | signoff-9 |
+| Port-register skew | 5% of the period (47 ps) | 34.5 ps (partition), 43.7 ps (top) | signoff-9 |
+| Top register clock arrival at SS | (design aim about 500 ps) | 685.2 ps (mean) | signoff-9 |
+| Slew at SS | at most 320 ps | 0 pins over at both levels | signoff-9 |
 | Slew at a partition input | at most 100 ps (the partition's views) | within 100 ps at every input (worst 99.8 ps) | signoff-4 |
-| Static IR drop | 1.5% per level | 0.95% (partition, signoff-5); top 6.12% by the tool's model (signoff-7), 0.33% at its own cells (release-1) | signoff-7, release-1 |
-| Off-list instances | 0 | 0 at both levels | signoff-5, signoff-7 |
-| SLVT share, without fill, decap and taps | at most 28% | 9.72% (partition, signoff-5), 1.55% (top) | signoff-7 |
+| Static IR drop | 1.5% per level | 0.95% (partition); top 6.12% by the tool's model, 0.46% at its own cells (own check) | signoff-9 |
+| Off-list instances | 0 | 0 at both levels | signoff-9 |
+| SLVT share, without fill, decap and taps | at most 28% | 9.72% (partition), 1.55% (top) | signoff-9 |
 | Partition utilization | 53% | 52.6% routed | signoff-4 |
 | Channels between partitions | at most 12 um | 11.988 um and 12.0 um | release-1 |
-| Power on the workload window | (reported) | 83.4 mW per partition, 516.5 mW for the top with six partitions | signoff-5, signoff-7 |
+| Power on the workload window | (reported) | 83.4 mW per partition, 516.5 mW for the top with six partitions | signoff-9 |
 | Cycles per row of 512 columns per partition | at most 512 | 512 | signoff-4, workload run |
 | Cycles per 512-column row | at most 86 | 86 at 6 partitions | signoff-4, short run |
-| Mutants caught | 26 of 30, 14 of 20 | 28 of 30 at both levels; control 15 of 20 (partition), 20 of 20 (top) | signoff-4 |
-| Coverage of lines and branches | 90% | 100% and 97.6% (partition), 99.6% and 98.5% (top) | signoff-4 |
-| Own checks | pass | scan shift, four-state, flat timing (setup +5.3 ps at SS, hold +6.1 ps at FF), clock slew and the top's floorplan check pass | signoff-7 |
+| Mutants caught | 26 of 30, 14 of 20 | 28 of 30 at both levels; control 15 of 20 (partition), 20 of 20 (top) | signoff-9 |
+| Coverage of lines and branches | 90% | 100% and 97.6% (partition), 99.6% and 98.5% (top) | signoff-9 |
+| Own checks | pass | scan shift, four-state, flat timing (setup +5.3 ps at SS, hold +6.1 ps at FF) and both floorplan checks pass; clock slew failed in the run (the check's own fault) and passes with its fix, and IR drop at the top's own cells passes, both on the run's outputs | signoff-9 |
 
-The figures above are from run signoff-7 (the top with the fix stage of
-commit 51acd0c, the flat timing check of commit 259881c), from the closing
-run signoff-5 (the partition), from signoff-4 at commit b965a62 and from the
-closing run release-1 at commit ee20c53 where a row names them; the
-partition's figures are the same in signoff-4, signoff-5 and the run from
-an empty folder of signoff-6.
+The figures above are from the closing run signoff-9 at commit 794bfab
+(the IR drop at the top's own cells by commit 53490fa's check on its
+sign-off output), from signoff-4 at commit b965a62 and from the closing run
+release-1 at commit ee20c53 where a row names them. The partition's
+figures are those of signoff-4 to signoff-8, and the top's those of
+signoff-7.
+
 The partition count is 6, the count nearest the planned chip size at the
 measured partition size (run synth-1): 42 SRAM macros, rows of 512 to 3,072
 columns.
@@ -90,14 +90,14 @@ Each miss has a row in signoff/pending with its figure and cause.
   at the mercy of that spread. The fix stage routes only the nets that it
   changed, and still moved by -38 ps (estimate +12.3 ps, extracted
   -32.9 ps) in an attempt that changed 37 cells (run signoff-7).
-- The detailed router's last report in signoff-6 and signoff-7 keeps one marker: a wire
+- The detailed router's last report in signoff-6, signoff-7 and signoff-9 keeps one marker: a wire
   of net20544 across the edge band of g_part[1], 43 nm inside the
   partition's outline and 0.5 um from the partition's own obstruction.
   The final stage removes the band obstructions before the final database,
   since they are not layout, and sign-off's router check, run afresh on
   that database, reads 0 markers.
 - Thin margins: the top's setup slack is +1.3 ps at SS and its
-  port-register skew 43.7 ps against 47 ps (signoff-7; 30.9 ps in
+  port-register skew 43.7 ps against 47 ps (signoff-9; 30.9 ps in
   signoff-4, whose tree repair added fewer hold buffers), and the
   partition's register clock-pin slew is 58.0 ps against 60 ps. The 58.0 ps are 7
   registers of one leaf that the partition's tree builder made across
@@ -109,20 +109,23 @@ Each miss has a row in signoff/pending with its figure and cause.
 - Top IR drop: the check draws each partition's 83.4 mW at one node at its
   centre, so the partition's whole current runs along its own M6 pin
   straps into that point (6.12% on VDD, 5.64% on VSS in signoff-4 to
-  signoff-7, the same in both rows). The top's own cells see at most 0.33% and 0.38% in
+  signoff-9, the same in both rows). The top's own cells see at most 0.33% and 0.38% in
   the same analysis (release-1). This is held to be the tool's model, not
   the grid, and stands as a `tool:` row. In its place `make check-ir-cells`
   (run by `make signoff` after the top's sign-off) reads sign-off's voltage
   files and fails where a cell of the top's own is over the top's 1.5%; on
-  signoff-7's files it reads 0.46% (VDD) and 0.44% (VSS). Tried again on
-  signoff-3's top, in signoff-4, signoff-5, signoff-6 and signoff-7
-  (signoff 1.6d) with the same result.
+  signoff-9's files it reads 0.46% (VDD) and 0.44% (VSS). Tried again on
+  signoff-3's top and in signoff-4 to signoff-9 (signoff 1.6d) with the
+  same result.
 - The top's registers sit at about 685 ps of clock insertion delay at SS
-  (signoff-7), set by the farthest north partition, against the aim of
+  (signoff-9), set by the farthest north partition, against the aim of
   about 500 ps.
 - The top's flow does not stop on violations that the detailed router
   leaves (it writes them to 5_2_route_drc.rpt, 5_3_eco_drc.rpt and
   5_4_fix_drc.rpt); sign-off finds them (signoff-5).
+- No `make signoff` has run end to end with the clock slew check's fix
+  (commit 396f0fb) or with the IR check of the top's own cells; both ran
+  on signoff-9's outputs after that run.
 - The stages' content signatures hold absolute paths (the cell list's
   make and Tcl files), so a checkout at another path reruns the top from
   synthesis.
@@ -172,7 +175,7 @@ run --early`. Other targets:
 | make bench-parts | the testbench at 7 and 8 partitions |
 | make part-layout | lnb_part to GDS, views, pictures, cell list and floorplan check |
 | make top-gds | lnb_top to GDS (needs the partition's views and GDS) |
-| make signoff | both levels to GDS, both sign-off runs with --record, the project's checks and the hand-off; the closing run took 4 h 30 min (signoff-4) |
+| make signoff | both levels to GDS, both sign-off runs with --record, the project's checks and the hand-off; the closing run took 4 h 56 min (signoff-9) |
 | make size-table | cells per RTL module of both levels from a hierarchical synthesis (the module cell counts document) |
 | make checks | the project's own checks (scan shift, four-state, flat timing, clock slew, IR drop at the top's own cells) |
 | make handoff | the views of both levels, the cell-list script and reports, and a manifest, in build/handoff |
