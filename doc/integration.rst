@@ -305,7 +305,7 @@ following table shows. The drop of the chip grid above M9 is outside this
 budget.
 
 =========  ===================================  =====  =====================
-Level      Fed at                               Share  Measured (signoff-9)
+Level      Fed at                               Share  Measured (signoff-10)
 =========  ===================================  =====  =====================
 lnb_top    M9 pins to the partitions' M6 pins   1.5%   0.46% (own cells)
 lnb_part   M6 pins to the cells                 1.5%   0.95%
@@ -313,9 +313,25 @@ lnb_part   M6 pins to the cells                 1.5%   0.95%
 
 The top's figure is that of its own cells. The sign-off check of the top
 draws each partition's current at one node at the partition's centre and
-reads 6.12% there, along the partition's own M6 straps, which the
-partition's share covers. The top's figure is read from that check's
-voltage files by the project's own IR check (make check-ir-cells).
+reads 6.12% there (signoff-10). The top's figure is read from that check's voltage
+files by the project's own IR check (make check-ir-cells).
+
+The 6.12% comes from the one-node model, which the current files of the
+check show: the node meets each of the partition's 23 VDD straps on M6 at
+the partition's centre, 9.1 um from the nearest M7 strap of the top. Each
+strap takes 5.18 mA of the partition's 119 mA there, 2.97 mA of it east
+over those 9.1 um of 0.288 um M6 (0.38 ohm a square, 12.0 ohm), which
+drops 35.7 mV of the node's 42.9 mV; the V6 to V8 stack under the M9 strap takes the other
+7.1 mV. A partition draws its current over its whole width, not at its
+centre. Drawn evenly over the 181.5 um, each strap takes 0.62 mA between
+two M7 straps 21.6 um apart, whose midpoint then lies 2.2 mV (0.31%) below
+them, and the stack's share falls in the same ratio, from 7.1 mV to
+1.5 mV (0.22%). This segment of the partition's M6 straps between the
+top's M7 straps is judged at neither level by measurement: the partition's
+check feeds its M6 straps as ideal pins, and the top's check lumps the
+partition. The estimate of 0.53% for it, even added to the top's own
+0.46%, stays within the top's 1.5% share. It is an estimate by hand, not
+a check.
 
 The SRAM macros are estimated at 147 mW in all (6 mW per 256x128 and 2.5 mW
 per 128x64).

@@ -864,7 +864,7 @@ Hold buffers after the tree                     2,096 (flow's report)
 The top's M5 straps stand in pairs either side of the middle of each
 channel between columns, at a pitch of 5.376 um, 36 to the column pitch.
 The top's own cells see a static IR drop of at most 0.46% of VDD and 0.44%
-of VSS against its 1.5% share (run signoff-9, read from the sign-off
+of VSS against its 1.5% share (run signoff-10, read from the sign-off
 check's voltage files by make check-ir-cells).
 
 
@@ -1033,4 +1033,10 @@ The partition passes sign-off and the top reads SIGNOFF OPEN with only the
 IR check open on its model. Every own check passes, the clock slew check
 with the fix of its loader (commit 396f0fb) on the run's outputs, and the
 drop at the top's own cells is 0.46% of VDD.
+
+The closing run signoff-10, a ``make signoff`` from an empty build folder
+at commit 2a4de55, rebuilt both levels byte for byte as signoff-9's (but
+for time stamps), with the same sign-off verdicts, and every own check,
+clock slew and the drop at the top's own cells included, passed inside the
+run.
 

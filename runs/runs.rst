@@ -337,6 +337,17 @@ A dash means the stage was not reached.
      - 0
      - 0
      - 4,905
+   * - signoff-10
+     - both
+     - 2a4de55, make signoff from an empty build folder
+     - GDS, whole sign-off at both levels (partition PASS; top OPEN on the
+       ir tool row), every own check passes in the run
+     - +1.3
+     - 0
+     - +8.0 (FF)
+     - 0
+     - 0
+     - 4,905
    * - size-1
      - both
      - abc74f0
@@ -365,4 +376,5 @@ in top-route-10.rst, and the top built again on them with its sign-off in
 signoff-6.rst, the flat timing check on sign-off's reference registers in
 checks-3.rst, the fix stage in rounds with its sign-off in signoff-7.rst,
 the fourth closing run from an empty build folder in signoff-8.rst, and
-the fifth, which ran to its end, in signoff-9.rst.
+the fifth, which ran to its end, in signoff-9.rst, and the sixth, the
+first with every own check inside the run, in signoff-10.rst.
