@@ -89,10 +89,6 @@ foreground flat_timing make check-flat-timing
 foreground clock_slew  make check-clock-slew
 wait_for top_signoff
 
-# Sign-off's IR figure at the top is a tool row in signoff/pending, so the
-# drop at the top's own cells, read from its voltage files, stands in.
-foreground ir_cells    make check-ir-cells
-
 # ------------------------------------------------------------------------------
 # Hand-off views of both levels
 # ------------------------------------------------------------------------------

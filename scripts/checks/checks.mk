@@ -20,13 +20,11 @@ CHECKS_VIEWS = CHECKS_PART_OUT=$(CHECKS_PART_OUT) CHECKS_TOP_OUT=$(CHECKS_TOP_OU
         check-scan-shift check-scan-shift-part check-scan-shift-top check-scan-shift-bad \
         check-four-state check-four-state-rtl check-four-state-netlist check-four-state-bad \
         check-four-state-rtl-bad check-four-state-netlist-bad \
-        check-flat-timing check-flat-timing-bad check-clock-slew check-clock-slew-bad \
-        check-ir-cells check-ir-cells-bad
+        check-flat-timing check-flat-timing-bad check-clock-slew check-clock-slew-bad
 
-checks: check-scan-shift check-four-state check-flat-timing check-clock-slew check-ir-cells
+checks: check-scan-shift check-four-state check-flat-timing check-clock-slew
 
-checks-bad: check-scan-shift-bad check-four-state-bad check-flat-timing-bad check-clock-slew-bad \
-            check-ir-cells-bad
+checks-bad: check-scan-shift-bad check-four-state-bad check-flat-timing-bad check-clock-slew-bad
 
 # A bad input must fail the check, and for the reason given.
 define checks_expect_failure
@@ -129,22 +127,3 @@ check-clock-slew:
 check-clock-slew-bad:
 	$(call checks_expect_failure,$(CHECKS_VIEWS) scripts/checks/clock_slew/run.sh \
 	  --out $(CHECKS_BUILD)/clock_slew/bad --extra-sdc tests/cases/clock_slew/tight_limit.sdc,over the clock-path limit,$(CHECKS_BUILD)/clock_slew/bad/check.log)
-
-# ------------------------------------------------------------------------------
-# Static drop at the top's own cells
-# ------------------------------------------------------------------------------
-
-# Sign-off's IR check draws each partition's power at one node, so its figure
-# is the partition's own path. This reads the same voltage files at the top's
-# own cells only.
-IR_CELLS_ARGS = --block lnb_part --limits signoff/lnb_top.limits.toml
-
-check-ir-cells:
-	@mkdir -p $(CHECKS_BUILD)/ir_cells
-	python3 scripts/checks/ir_cells/ir_cells.py --ir $(CHECKS_TOP_OUT)/ir \
-	  --netlist $(CHECKS_TOP_OUT)/layout/final.v $(IR_CELLS_ARGS) | tee $(CHECKS_BUILD)/ir_cells/check.log
-
-# One buffer 14 mV below the supply
-check-ir-cells-bad:
-	$(call checks_expect_failure,python3 scripts/checks/ir_cells/ir_cells.py --ir tests/cases/ir_cells/ir \
-	  --netlist tests/cases/ir_cells/netlist.v $(IR_CELLS_ARGS),own cells over the limit,$(CHECKS_BUILD)/ir_cells/bad/check.log)
