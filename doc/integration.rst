@@ -291,9 +291,13 @@ shapes of the abstract.
 Layer  Width     Pitch     Placement
 =====  ========  ========  ==========================================================
 M9     1.6 um    21.6 um   across the die, offset 5.4 um, VDD and VSS 3.8 um apart
+M9     0.48 um   193.5 um  across the die on each partition column's centre line,
+                           VDD west and VSS east of it, 0.04 um apart
 M8     0.288 um  5.232 um  exactly over the partitions' M6 straps of the same net,
                            0.096 um apart
 M7     0.544 um  21.6 um   over each partition, carries the V6 and V7 stacks
+M7     0.544 um  one pair  over each partition on its centre line, VDD west and
+                           VSS east of it, 0.096 um apart, under the centre M9 pair
 M5     0.12 um   10.8 um   over the top's own rows, takes their rails up to M8
 =====  ========  ========  ==========================================================
 
@@ -304,34 +308,28 @@ The static IR drop limit of 3% per rail is split between the levels as the
 following table shows. The drop of the chip grid above M9 is outside this
 budget.
 
-=========  ===================================  =====  =====================
-Level      Fed at                               Share  Measured (signoff-10)
-=========  ===================================  =====  =====================
-lnb_top    M9 pins to the partitions' M6 pins   1.5%   0.46% (own cells)
+=========  ===================================  =====  ========================
+Level      Fed at                               Share  Measured (signoff-11)
+=========  ===================================  =====  ========================
+lnb_top    M9 pins to the partitions' M6 pins   1.5%   0.84% (VDD), 0.80% (VSS)
 lnb_part   M6 pins to the cells                 1.5%   0.95%
-=========  ===================================  =====  =====================
+=========  ===================================  =====  ========================
 
-The top's figure is that of its own cells. The sign-off check of the top
-draws each partition's current at one node at the partition's centre and
-reads 6.12% there (signoff-10). The top's figure is read from that check's voltage
-files by the project's own IR check (make check-ir-cells).
-
-The 6.12% comes from the one-node model, which the current files of the
-check show: the node meets each of the partition's 23 VDD straps on M6 at
-the partition's centre, 9.1 um from the nearest M7 strap of the top. Each
-strap takes 5.18 mA of the partition's 119 mA there, 2.97 mA of it east
-over those 9.1 um of 0.288 um M6 (0.38 ohm a square, 12.0 ohm), which
-drops 35.7 mV of the node's 42.9 mV; the V6 to V8 stack under the M9 strap takes the other
-7.1 mV. A partition draws its current over its whole width, not at its
-centre. Drawn evenly over the 181.5 um, each strap takes 0.62 mA between
-two M7 straps 21.6 um apart, whose midpoint then lies 2.2 mV (0.31%) below
-them, and the stack's share falls in the same ratio, from 7.1 mV to
-1.5 mV (0.22%). This segment of the partition's M6 straps between the
-top's M7 straps is judged at neither level by measurement: the partition's
-check feeds its M6 straps as ideal pins, and the top's check lumps the
-partition. The estimate of 0.53% for it, even added to the top's own
-0.46%, stays within the top's 1.5% share. It is an estimate by hand, not
-a check.
+The sign-off check of the top draws each partition's current at one node
+at the partition's centre, where it meets each of the partition's M6
+straps. On the 21.6 um grid alone that node lay 9.1 um of 0.288 um M6 from
+the nearest M7 strap of the top, and the check read 6.12% (VDD) and 5.64%
+(VSS) there in signoff-4 to signoff-10: 35.7 mV of the 42.9 mV in those
+9.1 um of M6 (2.97 mA of each strap's 5.18 mA over 12.0 ohm) and 7.1 mV in
+the V6 to V8 stack under the M9 strap. The top therefore feeds each
+partition on its centre line as well: an M9 pair across the die on each
+column's centre line, with an M7 pair under it in each partition, both
+nets within 0.6 um of the line (the grid script checks this after
+pdngen). The centre's current then climbs from M6 to M9 almost where the
+check draws it: 0.84% (VDD) and 0.80% (VSS) in signoff-11, at the
+centres of g_part[5] and g_part[4]. The probe before it (ir-probe-1), with
+the partitions' current alone, read the same figures, so the top's own
+cells add nothing measurable at those nodes.
 
 The SRAM macros are estimated at 147 mW in all (6 mW per 256x128 and 2.5 mW
 per 128x64).

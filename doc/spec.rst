@@ -616,7 +616,11 @@ pitches, and the top's M8 straps use the same width, pitch and offset, so
 each M8 strap lies over M6 straps of the same net in both rows. M6 and M8
 run in the same direction, so M7 straps at a pitch of 21.6 um over each
 partition carry the V6 and V7 stacks between them. The top's M9 straps
-(1.6 um wide, 21.6 um pitch) are its power pins.
+(1.6 um wide, 21.6 um pitch) are its power pins. Each partition column is
+fed on its centre line as well, by a VDD and a VSS M9 strap (0.48 um wide,
+0.04 um apart) across the die over a VDD and a VSS M7 strap in each
+partition, since the top's IR check draws a partition's current at its
+centre (Harpalyke-LNB integration notes, section 8).
 
 The static IR drop limit of 3% per rail is split as 1.5% inside the
 partition, fed at its M6 pins, and 1.5% in the top, fed at its M9 pins. The
@@ -863,9 +867,9 @@ Hold buffers after the tree                     2,096 (flow's report)
 
 The top's M5 straps stand in pairs either side of the middle of each
 channel between columns, at a pitch of 5.376 um, 36 to the column pitch.
-The top's own cells see a static IR drop of at most 0.46% of VDD and 0.44%
-of VSS against its 1.5% share (run signoff-10, read from the sign-off
-check's voltage files by make check-ir-cells).
+With the centre feed of each partition column (section 12), the top's
+sign-off IR check reads 0.84% of VDD and 0.80% of VSS against its 1.5%
+share (run signoff-11).
 
 
 -----------------
@@ -1039,4 +1043,14 @@ at commit 2a4de55, rebuilt both levels byte for byte as signoff-9's (but
 for time stamps), with the same sign-off verdicts, and every own check,
 clock slew and the drop at the top's own cells included, passed inside the
 run.
+
+The closing run signoff-11, a ``make signoff`` from an empty build folder
+at commit e247422, is the first with the top's centre feed of each
+partition column (section 12). The partition is byte for byte signoff-10's.
+Both levels read SIGNOFF PASS: the top's IR check reads 0.84% of VDD and
+0.80% of VSS, setup +5.2 ps at SS and hold +8.9 ps at FF. The project's
+flat timing check fails in the run, with -2.9 ps of setup at SS on one
+path from u_dist.col_valid to g_part[3]'s col_valid_q, whose capturing
+register sits 6 ps earlier in the partition's tree than the view's mean
+insertion delay; the other own checks pass.
 

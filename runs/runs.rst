@@ -348,6 +348,28 @@ A dash means the stage was not reached.
      - 0
      - 0
      - 4,905
+   * - ir-probe-1
+     - lnb_top
+     - 3569285 and 19c4947, by hand on signoff-10's pins database
+     - supply grid, static IR drop of the partitions' current
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - signoff-11
+     - both
+     - e247422, make signoff from an empty build folder
+     - GDS, whole sign-off at both levels (SIGNOFF PASS at both); own
+       flat timing check fails (-2.9 ps setup at SS, one path), the other
+       own checks pass
+     - +5.2
+     - 0
+     - +8.9 (FF)
+     - 0
+     - 0
+     - 4,914
    * - size-1
      - both
      - abc74f0
@@ -377,4 +399,7 @@ signoff-6.rst, the flat timing check on sign-off's reference registers in
 checks-3.rst, the fix stage in rounds with its sign-off in signoff-7.rst,
 the fourth closing run from an empty build folder in signoff-8.rst, and
 the fifth, which ran to its end, in signoff-9.rst, and the sixth, the
-first with every own check inside the run, in signoff-10.rst.
+first with every own check inside the run, in signoff-10.rst, the top's
+feed at each partition's centre in ir-probe-1.rst, and the seventh
+closing run, the first with both levels reading SIGNOFF PASS, in
+signoff-11.rst.
