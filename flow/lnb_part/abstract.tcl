@@ -3,6 +3,7 @@
 # ==============================================================================
 
 source [file join [file dirname [info script]] load.tcl]
+source [file join $flow_dir .. common view_checks.tcl]
 
 set view     $::env(PART_VIEW)
 set abstract [file join $build abstract]
@@ -26,13 +27,14 @@ part_load final.odb $view
 read_spef [file join $abstract lnb_part_$view.spef]
 part_clock_report [file join $reports clock_$view.txt]
 
-# The view's setup and hold at an input are single figures, whatever the slew
-# that the top brings to the pin. Setup is written for the slew budget of the
-# inputs and hold for a sharp edge, and each input pin of the view carries the
-# budget as its max_transition, so that the top's repair and sign-off hold
-# every partition input to it. Without the limit the top left 51 partition
-# inputs above 320 ps, up to 737 ps (run top-route-6), which the view did not
-# see and flat timing did (-122.1 ps of setup in release-1).
+# write_timing_model gives each input one setup and one hold figure: setup
+# timed at the slew budget of the inputs and hold at a sharp edge. Each input
+# pin of the view carries the budget as its max_transition, so that the top's
+# repair and sign-off hold every partition input to it. Without the limit the
+# top left 51 partition inputs above 320 ps, up to 737 ps (run top-route-6),
+# which the view did not see and flat timing did (-122.1 ps of setup in
+# release-1). Below the budget the figures are then written again as tables
+# over the input slew, with the derates (last step).
 set input_slew_budget 100
 set_input_transition -max $input_slew_budget [all_inputs -no_clocks]
 set_input_transition -min 0 [all_inputs -no_clocks]
@@ -52,3 +54,8 @@ set handle [open $view_file w]
 puts -nonewline $handle $text
 close $handle
 puts "abstract: max_transition $input_slew_budget ps on $inputs input pins of $view_file"
+
+# The model's input setup and hold figures hold no derates: time them again
+# with the derates, at input slews from a sharp edge to the budget
+# (view_checks.tcl). This changes the session's constraints, so it comes last.
+view_derate_checks $view_file clk [list 0 25 50 75 $input_slew_budget]

@@ -187,7 +187,7 @@ part-final: $(PART_BUILD)/final.odb
 $(PART_ABSTRACT)/lnb_part.lef: $(PART_BUILD)/final.odb flow/lnb_part/abstract.tcl
 	$(call part_run,flow/lnb_part/abstract.tcl,abstract_lef,PART_VIEW=lef)
 
-$(PART_ABSTRACT)/lnb_part_%.lib: $(PART_BUILD)/final.odb $(PART_ABSTRACT)/lnb_part_%.spef flow/lnb_part/abstract.tcl \
+$(PART_ABSTRACT)/lnb_part_%.lib: $(PART_BUILD)/final.odb $(PART_ABSTRACT)/lnb_part_%.spef flow/lnb_part/abstract.tcl flow/common/view_checks.tcl \
                              flow/lnb_part/clock.tcl $(PART_LATE)
 	$(call part_run,flow/lnb_part/abstract.tcl,abstract_$*,PART_VIEW=$*) || { rm -f $@; exit 1; }
 	@grep -q '^\[ERROR' $(PART_LOGS)/abstract_$*.log && { rm -f $@; exit 1; } || true
