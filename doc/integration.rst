@@ -104,15 +104,45 @@ would count the clock port's driving cell into every arc. A view holds no
 mode of its own. The same arcs serve func and shift, and the chip's
 constraints set the periods and hold scan_en and test_mode.
 
-A view's setup and hold at an input are single figures, whatever the slew
-at the pin. The partition's views are therefore written for an input slew
-budget of 100 ps: setup at 100 ps, hold at a sharp edge, and every input
-pin other than clk carries max_transition 100 ps. The top's repair and
-sign-off then hold each partition input to that slew. Without the limit
-the top of run top-route-6 left 51 partition inputs above 320 ps, up to
-737 ps, which the views did not see; flat timing did, with -122.1 ps of
-setup in release-1. The budget costs about 30 ps of each input's setup
-figure (row_mean[29] at SS: -100.2 ps before, -71.1 ps after).
+write_timing_model gives each input one setup and one hold figure, timed
+at the slew that the session sets at the inputs, and it sets the SDC's
+derates aside while it times them: the data path is not made 5% slower nor
+the register's clock 5% faster for setup, nor the other way round for hold.
+The chip's derates cannot add this back, because they scale delays and not
+check figures. The clock-to-output and combinational arcs are delays and
+take the chip's derates like any cell's.
+
+The partition's views are written for an input slew budget of 100 ps: every
+input pin other than clk carries max_transition 100 ps, so that the top's
+repair and sign-off hold each partition input to that slew. Without the
+limit the top of run top-route-6 left 51 partition inputs above 320 ps, up
+to 737 ps, which the views did not see; flat timing did, with -122.1 ps of
+setup in release-1. Below the budget, each setup and hold figure is timed
+again in the same session with the derates in place, at input slews of 0,
+25, 50, 75 and 100 ps, and written as a table over the slew at the pin
+(constrained_pin_transition), so that the top reads it at the slew that it
+brings. The step fails where a figure with derates comes out below the
+model's own, where an input with a check has no timed path, or where the
+file is not laid out as it reads it (flow/common/view_checks.tcl).
+
+The single figures read the top of run signoff-11 wrongly both ways. At
+col_valid they said -84.8 ps of setup at SS where the derated paths give
+-63.3 ps at the 100 ps budget, and the top read the path from u_dist.col_valid to
+partition 3's col_valid_q at +7.3 ps where flat timing failed by 2.9 ps.
+Timed with the derates but at the budget alone, 15 inputs read up to
+-17.8 ps at the same top, all passing in flat timing. With the tables, the
+top's sign-off timing on that database reads -6.0 ps on the col_valid path
+and nothing else failing, with hold unchanged (17.9 ps at SS, 8.9 ps at FF).
+These figures come from sign-off's SS and FF timing sessions rerun on run
+signoff-11's routed top with the new views in place of the old.
+
+The top's own views are still written as write_timing_model leaves them:
+single figures without derates, both timed at a sharp input edge, since
+constraints/lnb_top_views.sdc sets no input slew. The top's inputs have arcs to clk
+and to hclk, some to both, which the partition's single-clock step does not
+yet handle. The chip should therefore count about 5% of the path and clock
+latency behind each top input as extra setup and hold margin, until the
+top's views are written with derates as well.
 
 The top's views hold the arcs in the following table.
 

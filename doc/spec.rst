@@ -704,7 +704,9 @@ used. Each top output comes from a flop next to
 its pin, and each input reaches a flop next to its pin through a shallow
 cone. The partition has a clock insertion delay target, set from its first
 clock tree and carried in its timing view, and the top's tree balances the
-boundary registers to it. Boundary hold is then met without long buffer
+boundary registers to it. The view's setup and hold figures at the
+partition's inputs carry the derates and follow the slew at the pin up to
+the 100 ps budget. Boundary hold is then met without long buffer
 chains. The extra partition hold margin covers flat timing, which reads worse
 than the block alone.
 
@@ -1050,7 +1052,14 @@ partition column (section 12). The partition is byte for byte signoff-10's.
 Both levels read SIGNOFF PASS: the top's IR check reads 0.84% of VDD and
 0.80% of VSS, setup +5.2 ps at SS and hold +8.9 ps at FF. The project's
 flat timing check fails in the run, with -2.9 ps of setup at SS on one
-path from u_dist.col_valid to g_part[3]'s col_valid_q, whose capturing
-register sits 6 ps earlier in the partition's tree than the view's mean
-insertion delay; the other own checks pass.
+path from u_dist.col_valid to g_part[3]'s col_valid_q; the other own
+checks pass. The top's sign-off read that path at +7.3 ps. The cause is the
+partition's timing view: write_timing_model sets the SDC's derates aside
+while it times the block, so each input's setup and hold figure held
+nominal delays (col_valid: -84.8 ps of setup where the derated paths give
+-63.3 ps). The partition's views now time those figures again with the
+derates, as tables over the input slew up to the 100 ps budget (the
+integration notes, section 3). Rerun on signoff-11's routed top with these
+views, sign-off's timing reads -6.0 ps on the same path and nothing else
+failing, so the top's repair now sees what flat timing finds.
 
