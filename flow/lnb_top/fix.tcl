@@ -108,6 +108,7 @@ proc remove_detours {paths} {
 # next round repairs what that extraction shows; the best round is kept.
 set fix_setup_target 0.0
 set fix_setup_margin 5.0
+set fix_hold_margin 2.0
 set fix_rounds 3
 
 proc route_changed {block rewired changed} {
@@ -140,6 +141,13 @@ for {set round 1} {$round <= $fix_rounds} {incr round} {
     repair_design -slew_margin 2 -cap_margin 2
     repair_timing -setup -setup_margin $fix_setup_margin -skip_buffering -skip_gate_cloning \
         -skip_buffer_removal -skip_last_gasp
+    # The ECO leaves a hold endpoint alone when its setup slack cannot pay
+    # for every delay buffer that the endpoint wants: in signoff-12 it left
+    # u_drain.u_fifo.read_ptr[3] (from drain_ready) at -0.4 ps of hold at FF,
+    # with 46.6 ps of setup against the 60 ps that two buffers ask, and this
+    # stage then repaired setup only. The resizer's hold repair mends such an
+    # endpoint without breaking setup.
+    repair_timing -hold -hold_margin $fix_hold_margin
     summary fix "round $round, estimate"
     eco_legalize $block $before
     set changed [eco_changed $block $before]
