@@ -22,25 +22,19 @@ Release 1.0 is declared from the closing run release-1, a `make signoff`
 from an empty build folder (runs/release-1.rst). The released databases,
 GDS and views are release-1's, whose top did not pass sign-off.
 
-The latest run is the closing run signoff-11 (runs/signoff-11.rst), a
-`make signoff` from an empty build folder at commit e247422, in 5 h 25 min,
-which ended with one step failing, the project's flat timing check. Both
-levels read SIGNOFF PASS in it: the partition lnb_part reads SIGNOFF PASS with 27 checks, and the top
-lnb_top SIGNOFF PASS with 28, in both modes: setup +5.2 ps at SS, hold
-+8.9 ps at FF, static IR drop 0.84% of VDD and 0.80% of VSS, 0 pins over
-any slew or capacitance limit, 0 router markers, DRC and LVS clean. The
-top's grid now feeds each partition column on its centre line too
-(commit 19c4947), where the IR check draws a partition's current; it read
-6.12% there without it (signoff-4 to signoff-10). One own check fails in
-the run: **flat timing reads -2.9 ps of setup at SS** on one path, from
-u_dist.col_valid to g_part[3]'s col_valid_q, with the partitions' own
-trees in place of their views (hold passes, +6.1 ps at FF). The view holds
-g_part[3]'s registers at 265 ps of clock insertion, and this one sits at
-259 ps in the flat netlist; in signoff-10 the same check read +5.3 ps. It
-stands as a listed miss. The other own checks
-pass inside the run: scan shift, four-state, clock slew (nothing to measure), the
-cell list and both floorplan checks. The partition's databases are byte
-for byte signoff-10's.
+The latest run is signoff-12 (runs/signoff-12.rst): `make signoff` from an
+empty build folder at commit 8120cfa, whose top stopped at the fix stage on
+a 0.4 ps hold miss, continued from that stage at commit ff6a3f9 in the same
+build folder. The partition reads SIGNOFF PASS (27 checks; 28 with
+--release) and the top SIGNOFF PASS (28 checks). The project's flat timing
+check now passes (+6.1 ps of setup at SS, +4.8 ps of hold at FF), as do
+scan shift, four-state and clock slew. The partition's timing views now
+carry the derates that write_timing_model leaves out, which is what made
+signoff-11's flat timing fail by 2.9 ps. It is not one end-to-end run, and
+the hand-off and the top's release bars were not run on it.
+
+Before it, the closing run signoff-11 (runs/signoff-11.rst), at commit
+e247422, read SIGNOFF PASS at both levels with flat timing failing by 2.9 ps.
 
 The RTL is frozen (Specification, section 17); the assertions' reset
 guards changed after the freeze, with no logic behind them.
