@@ -136,13 +136,27 @@ and nothing else failing, with hold unchanged (17.9 ps at SS, 8.9 ps at FF).
 These figures come from sign-off's SS and FF timing sessions rerun on run
 signoff-11's routed top with the new views in place of the old.
 
-The top's own views are still written as write_timing_model leaves them:
-single figures without derates, both timed at a sharp input edge, since
-constraints/lnb_top_views.sdc sets no input slew. The top's inputs have arcs to clk
-and to hclk, some to both, which the partition's single-clock step does not
-yet handle. The chip should therefore count about 5% of the path and clock
-latency behind each top input as extra setup and hold margin, until the
-top's views are written with derates as well.
+The top's own views get the same step (flow/lnb_top/abstract.tcl), clock
+by clock: clk and hclk are each timed in a pass of their own, with the
+inputs launched on that clock and the paths to the other clock's registers
+left out, and each arc takes its figures from the pass of its related
+clock. constraints/lnb_top_views.sdc sets no input slew, so the model times
+both setup and hold at a sharp edge, and the step compares its figures at
+0 ps with the model's. It also fails where a figure with derates comes out
+more than a tenth of the period above the model's, or where an arc's
+related pin is not one of the clocks that it times. rst_n keeps the model's
+single setup figure: its paths end under a set_max_delay (section 6), which
+the period does not bound. The views' SDC skips the common file's input
+delays as well as its driving cell, since write_timing_model sets every
+port delay aside (the model's arcs come out the same with the delays and
+without them) and the step sets delays of its own on both clocks, which the
+common file's delays with a reference pin would not allow.
+
+Written from the top of run signoff-12 (the database that passed the top's
+sign-off), the step changed 2,138 figures in each corner, the largest by
+67.8 ps at SS, 53.0 ps at TT and 45.1 ps at FF at the sharp edge. Before
+this step the top's views held the single nominal figures, which read each
+input's setup up to that much too easy.
 
 The top's views hold the arcs in the following table.
 

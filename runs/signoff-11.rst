@@ -165,6 +165,15 @@ this register sits 5.8 ps earlier. signoff-10 read +5.3 ps on the same
 check (its worst path is not recorded beside it). The miss stands; no fix
 was tried in this session.
 
+A later reading corrects the cause given above. The register's 5.8 ps
+below the mean insertion delay is not what hid the path: write_timing_model
+sets the SDC's timing derates aside, so the view's setup figure for
+col_valid held nominal delays (-84.8 ps against -63.3 ps with the derates,
+a 21.5 ps difference). With views that carry the derates, sign-off's timing
+of this same routed top reads -6.0 ps on this path and nothing else failing
+(Harpalyke-LNB integration notes, section 3, Timing views, names that
+session).
+
 4. Release bars
 ---------------
 

@@ -58,4 +58,4 @@ puts "abstract: max_transition $input_slew_budget ps on $inputs input pins of $v
 # The model's input setup and hold figures hold no derates: time them again
 # with the derates, at input slews from a sharp edge to the budget
 # (view_checks.tcl). This changes the session's constraints, so it comes last.
-view_derate_checks $view_file clk [list 0 25 50 75 $input_slew_budget]
+view_derate_checks $view_file clk [list 0 25 50 75 $input_slew_budget] [list $input_slew_budget 0]

@@ -39,3 +39,11 @@ foreach clock {clk hclk} {
 }
 
 write_timing_model -library_name lnb_top_$view -cell_name lnb_top [file join $abstract lnb_top_$view.lib]
+
+# The model's input setup and hold figures hold no derates: time them again
+# with the derates, for each clock and at input slews from a sharp edge to
+# 100 ps (flow/common/view_checks.tcl). The model timed both at a sharp edge,
+# since no input slew is set here. This changes the session's constraints, so
+# it comes last.
+source flow/common/view_checks.tcl
+view_derate_checks [file join $abstract lnb_top_$view.lib] {clk hclk} {0 25 50 75 100} {0 0} {rst_n}

@@ -21,7 +21,7 @@ $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef: $(TOP_BUILD
 # LEF abstract and timing views
 # ------------------------------------------------------------------------------
 
-TOP_VIEWS_COMMON = $(TOP_FLOW)/abstract.tcl $(TOP_FLOW)/common.tcl flow/common/kit.tcl
+TOP_VIEWS_COMMON = $(TOP_FLOW)/abstract.tcl $(TOP_FLOW)/common.tcl flow/common/kit.tcl flow/common/view_checks.tcl
 TOP_VIEWS_RUN    = TOP_VIEWS=$(TOP_VIEWS) TOP_VIEWS_ODB=$(TOP_VIEWS_ODB) TOP_VIEWS_SPEF=$(TOP_VIEWS_SPEF) \
                    $(TOP_TIME) $(TOP_OPENROAD)
 
