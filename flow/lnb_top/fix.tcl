@@ -138,7 +138,17 @@ for {set round 1} {$round <= $fix_rounds} {incr round} {
     unset_case_analysis $test_enables
     mend_slew
     set_case_analysis 0 $test_enables
-    repair_design -slew_margin 2 -cap_margin 2
+    # From the second round on, repair_design stops on the global routes that
+    # the round before left (RSZ-0074 in signoff-12's second round: "found
+    # route to 1 pins, expected 9" on net11608). On that run's ECO database,
+    # with the setup target raised to 20 ps so that a second round runs, the
+    # stage stopped there the same way, and with repair_design left out of
+    # the second round (no slew or load violation) the round ran through.
+    # It runs there only where the timer still reads such a violation, and
+    # can then still stop.
+    if {$round == 1 || [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0} {
+        repair_design -slew_margin 2 -cap_margin 2
+    }
     repair_timing -setup -setup_margin $fix_setup_margin -skip_buffering -skip_gate_cloning \
         -skip_buffer_removal -skip_last_gasp
     # The ECO leaves a hold endpoint alone when its setup slack cannot pay
