@@ -38,6 +38,19 @@ derates) with an empty build folder, started at 06:04 UTC.
 
 Not run or not passed: this is not one ``make signoff`` end to end (the
 top's last stages ran at ff6a3f9 in the same build folder); the hand-off
-step and the release bars on the top were not run; the top's figures
-other than those above (skew, insertion delay, IR, power) were not read
-into this record for want of time.
+step and the release bars on the top were not run.
+
+Sign-off's figures of the top (its report of step 4, read after the
+session that made it):
+
+.. code-block:: text
+
+   slack        setup +5.2 ps at SS (g_part[2]'s scan_out[1] to scan_out[9]; +5.5 ps
+                register to register, u_dist.row_rstd[6] to g_part[3]'s row_rstd[6]);
+                hold +19.7 ps (SS), +10.0 ps (TT), +9.4 ps (FF); shift setup +163.2 ps
+   clocks       port-register skew 23.3 ps (SS), 27.2 ps (TT), 29.2 ps (FF), limit 47.15 ps;
+                mean register arrival 694.5 / 527.7 / 429.9 ps; clock-pin slew 46.4 ps at TT
+   ir           0.8396% of VDD at g_part[5]'s centre, 0.7979% of VSS at g_part[4]'s (limit 1.5%)
+   electrical   0 pins over; worst slew 94.4 ps at SS at g_part[5]'s col_data[43]
+   routing      0 opens, 0 shorts, 0 violations; drc and lvs pass
+   power        516.6 mW on the workload window; 518,733 um of wire; 34,115 placed cells
