@@ -370,6 +370,18 @@ A dash means the stage was not reached.
      - 0
      - 0
      - 4,914
+   * - signoff-12
+     - both
+     - 8120cfa, make signoff from an empty build folder; the top from its
+       fix stage on at ff6a3f9 in the same build folder
+     - GDS, whole sign-off at both levels (SIGNOFF PASS at both); every
+       own check passes on the continued top
+     - +5.2
+     - 0
+     - +9.4 (FF)
+     - 0
+     - 0
+     - not read
    * - size-1
      - both
      - abc74f0
@@ -402,4 +414,5 @@ the fifth, which ran to its end, in signoff-9.rst, and the sixth, the
 first with every own check inside the run, in signoff-10.rst, the top's
 feed at each partition's centre in ir-probe-1.rst, and the seventh
 closing run, the first with both levels reading SIGNOFF PASS, in
-signoff-11.rst.
+signoff-11.rst, and the eighth, whose top was continued from its fix
+stage, in signoff-12.rst.

@@ -27,11 +27,12 @@ empty build folder at commit 8120cfa, whose top stopped at the fix stage on
 a 0.4 ps hold miss, continued from that stage at commit ff6a3f9 in the same
 build folder. The partition reads SIGNOFF PASS (27 checks; 28 with
 --release) and the top SIGNOFF PASS (28 checks). The project's flat timing
-check now passes (+6.1 ps of setup at SS, +4.8 ps of hold at FF), as do
-scan shift, four-state and clock slew. The partition's timing views now
-carry the derates that write_timing_model leaves out, which is what made
-signoff-11's flat timing fail by 2.9 ps. It is not one end-to-end run, and
-the hand-off and the top's release bars were not run on it.
+check passes (+6.1 ps of setup at SS, +4.8 ps of hold at FF), as do scan
+shift, four-state and clock slew. The partition's timing views carry the
+derates that write_timing_model leaves out, which is what made
+signoff-11's flat timing fail by 2.9 ps; since commit a0866fc the top's
+views carry them too. signoff-12 is not one end-to-end run, and the
+hand-off and the top's release bars were not run on it.
 
 Before it, the closing run signoff-11 (runs/signoff-11.rst), at commit
 e247422, read SIGNOFF PASS at both levels with flat timing failing by 2.9 ps.
@@ -41,32 +42,34 @@ guards changed after the freeze, with no logic behind them.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 27 checks; 28 with --release (release-1) | signoff-11, release-1 |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 28 checks; 29 with --release on an early build of the same commit (signoff-11's record, section 4) | signoff-11 |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 27 checks; 28 with --release | signoff-12 |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 28 checks | signoff-12 |
 | Sign-off, top, released | SIGNOFF PASS | SIGNOFF FAIL: 20 checks pass; electrical (1 pin), routing (2 nets on M8), IR (tool model) | release-1 |
-| Setup at SS | 0 ps | +25.0 ps (partition), +5.2 ps (top) | signoff-11 |
-| Hold | 0 ps | +6.1 ps (partition); top +17.9 ps at SS, +15.5 ps at TT, +8.9 ps at FF | signoff-11 |
-| Clock-pin slew at TT | at most 60 ps | 58.0 ps (partition), 45.4 ps (top) | signoff-11 |
-| Port-register skew | 5% of the period (47 ps) | 34.5 ps (partition), 45.3 ps (top) | signoff-11 |
-| Top register clock arrival at SS | (design aim about 500 ps) | 696.5 ps (mean) | signoff-11 |
-| Slew at SS | at most 320 ps | 0 pins over at both levels | signoff-11 |
-| Slew at a partition input | at most 100 ps (the partition's views) | within 100 ps at every input (worst 99.8 ps) | signoff-4 |
-| Static IR drop | 1.5% per level | 0.95% (partition); 0.84% of VDD and 0.80% of VSS (top) | signoff-11 |
+| Setup at SS | 0 ps | +25.0 ps (partition), +5.2 ps (top) | signoff-12 |
+| Hold | 0 ps | +6.1 ps (partition); top +19.7 ps at SS, +10.0 ps at TT, +9.4 ps at FF | signoff-12 |
+| Clock-pin slew at TT | at most 60 ps | 58.0 ps (partition, signoff-11; the same routed partition in signoff-12), 46.4 ps (top) | signoff-11, signoff-12 |
+| Port-register skew | 5% of the period (47 ps) | 34.5 ps (partition, signoff-11); top 23.3 ps at SS, 27.2 ps at TT, 29.2 ps at FF | signoff-11, signoff-12 |
+| Top register clock arrival at SS | (design aim about 500 ps) | 694.5 ps (mean; 527.7 ps at TT, 429.9 ps at FF) | signoff-12 |
+| Slew at SS | at most 320 ps | 0 pins over at both levels | signoff-12 |
+| Slew at a partition input | at most 100 ps (the partition's views) | within 100 ps at every input (worst 94.4 ps, g_part[5]'s col_data[43]) | signoff-12 |
+| Static IR drop | 1.5% per level | 0.95% (partition, signoff-11); 0.84% of VDD and 0.80% of VSS (top) | signoff-11, signoff-12 |
 | Off-list instances | 0 | 0 at both levels | signoff-11 |
 | SLVT share, without fill, decap and taps | at most 28% | 9.72% (partition), 1.74% (top) | signoff-11 |
 | Partition utilization | 53% | 52.6% routed | signoff-4 |
 | Channels between partitions | at most 12 um | 11.988 um and 12.0 um | release-1 |
-| Power on the workload window | (reported) | 83.4 mW per partition, 516.5 mW for the top with six partitions | signoff-11 |
+| Power on the workload window | (reported) | 83.4 mW per partition, 516.6 mW for the top with six partitions | signoff-12 |
 | Cycles per row of 512 columns per partition | at most 512 | 512 | signoff-4, workload run |
 | Cycles per 512-column row | at most 86 | 86 at 6 partitions | signoff-4, short run |
 | Mutants caught | 26 of 30, 14 of 20 | 28 of 30 at both levels; control 15 of 20 (partition), 20 of 20 (top) | signoff-11 |
 | Coverage of lines and branches | 90% | 100% and 97.6% (partition), 99.6% and 98.5% (top) | signoff-11 |
-| Own checks | pass | flat timing FAILS: setup -2.9 ps at SS on one path (hold +6.1 ps at FF); scan shift, four-state, clock slew (nothing to measure), the cell list and both floorplan checks pass in the run | signoff-11 |
+| Own checks | pass | flat timing (setup +6.1 ps at SS, hold +4.8 ps at FF), scan shift, four-state and clock slew pass on the continued top | signoff-12 |
 
-The figures above are from the closing run signoff-11 at commit e247422,
-from signoff-10 at commit 2a4de55, from signoff-4 at commit b965a62 and
-from the closing run release-1 at commit ee20c53 where a row names them.
-The partition's figures are those of signoff-4 to signoff-11.
+The figures above are from signoff-12 (partition at commit 8120cfa, the
+top's last stages at ff6a3f9), from the closing run signoff-11 at commit
+e247422, from signoff-4 at commit b965a62 and from the closing run
+release-1 at commit ee20c53 where a row names them. The partition's figures
+are those of signoff-4 to signoff-12; signoff-12 changed only its timing
+views.
 
 The partition count is 6, the count nearest the planned chip size at the
 measured partition size (run synth-1): 42 SRAM macros, rows of 512 to 3,072
@@ -74,19 +77,9 @@ columns.
 
 ## Open items
 
-No sign-off check of either level is open in signoff-11, and
+No sign-off check of either level is open in signoff-12, and
 signoff/pending is gone. These misses, weaknesses and aims stand:
 
-- Flat timing (the project's own check, with the partitions' netlists and
-  parasitics in place of their views) reads -2.9 ps of setup at SS on one
-  path in signoff-11: u_dist.col_valid, a strip register whose clock is
-  padded to 746 ps, to g_part[3]'s col_valid_q over 830 ps of data path
-  (an inverter and six buffers to the partition's pin), captured at
-  665 ps. Sign-off times the same path on the partition's view, whose
-  registers sit at the mean 265 ps of the partition's tree; this register
-  sits at 259 ps. signoff-10 read +5.3 ps on the same check, with an ECO
-  that stopped after two rounds against four here. No fix was tried in
-  this session.
 - The ECO's rounds route every net again, and setup moved by 22 ps between
   two rounds with 39 cells changed (run top-route-10); the top's setup is
   at the mercy of that spread. In signoff-11 the four rounds read -27.2,
@@ -95,16 +88,26 @@ signoff/pending is gone. These misses, weaknesses and aims stand:
   -32.9 ps) in an attempt that changed 37 cells (run signoff-7).
 - The detailed router's last report in signoff-6, signoff-7, signoff-9 and
   signoff-10 kept one marker (a wire of net20544 across the edge band of
-  g_part[1]), which sign-off's own router check did not read on the final
-  database. In signoff-11 every router report of the top is empty.
-- Thin margins: the top's setup slack is +5.2 ps at SS and its
-  port-register skew 45.3 ps against 47.15 ps (signoff-11; 43.7 ps in
-  signoff-10 and 30.9 ps in signoff-4, whose tree repair added fewer hold
-  buffers), and the partition's register clock-pin slew is 58.0 ps
-  against 60 ps. The 58.0 ps are 7 registers of one leaf that the
-  partition's tree builder made across 25 um, its far branch on M2 and M3;
-  every other register pin reads 40 ps or less (traced on signoff-4's
-  database, see its run record).
+  g_part[1]), and the fix stage's changed-net route in signoff-12 left 2
+  M6 short markers against partition obstructions; sign-off's own routing
+  and DRC checks passed on those final databases. In signoff-11 every
+  router report of the top is empty.
+- Thin margins: the top's setup slack is +5.2 ps at SS (signoff-12), and
+  the partition's register clock-pin slew is 58.0 ps against 60 ps. The
+  58.0 ps are 7 registers of one leaf that the partition's tree builder
+  made across 25 um, its far branch on M2 and M3; every other register pin
+  reads 40 ps or less (traced on signoff-4's database, see its run
+  record). The top's port-register skew was 45.3 ps against 47.15 ps in
+  signoff-11 and 23.3 ps at SS (29.2 ps at FF) in signoff-12.
+- The ECO leaves a hold endpoint alone when its setup slack is under 25 ps
+  for each delay buffer that it wants, plus 10 ps (signoff-12:
+  u_drain.u_fifo.read_ptr[3] at -0.4 ps of hold at FF). The fix stage then
+  repairs hold with the resizer, which met it in signoff-12's continued
+  top.
+- The fix stage's repair_design stopped on RSZ-0074 in signoff-12's second
+  round (a global route that the round before left). It now runs from the
+  second round on only where a slew or load violation is left, and can
+  still stop there when one is.
 - The released top (release-1) has one pin over the slew limit
   (place9404/A, 358 ps) and two nets with wires on M8; both were fixed in
   the flow (commit 7e56b6b), and signoff-4 has no pin over any slew limit.
@@ -115,16 +118,18 @@ signoff/pending is gone. These misses, weaknesses and aims stand:
   partition's check feeds its M6 straps as ideal pins. An estimate by hand
   for an even draw gives 0.53% for that segment (signoff-10's record,
   section 4); it is not a check.
-- The top's registers sit at 696.5 ps of clock insertion delay at SS
-  (signoff-11), against the aim of about 500 ps. The farthest north
-  partition sets it: its clk pin is reached over 10 buffer stages of about
-  35 ps each (the root, four trunk nodes, the riser pair, a middle-channel
-  node, a pad and its head buffer; 404 ps at SS with late derates), and
-  the partition's own tree adds 265 ps on average (its entry buffer, two
-  delay buffers that level its ungated registers with its gated ones, and
-  five buffers below them on the ungated path), traced with OpenSTA on
-  signoff-10's databases. Every
-  other group is padded to meet it. No change was tried.
+- The top's registers sit at 694.5 ps of clock insertion delay at SS
+  (signoff-12; 696.5 ps in signoff-11), against the aim of about 500 ps.
+  The farthest north partition sets it: its clk pin is reached over 10
+  buffer stages of about 35 ps each (the root, four trunk nodes, the riser
+  pair, a middle-channel node, a pad and its head buffer; 404 ps at SS with
+  late derates), and the partition's own tree adds 265 ps on average (its
+  entry buffer, two delay buffers that level its ungated registers with
+  its gated ones, and five buffers below them on the ungated path), traced
+  with OpenSTA on signoff-10's databases. Every other group is padded to
+  meet it.
+- The top's tree repair adds about 1,900 hold buffers (1,894 in
+  top-clock-2, 2,096 in signoff-5), against an aim of a few hundred.
 - The top's flow does not stop on violations that the detailed router
   leaves (it writes them to 5_2_route_drc.rpt, 5_3_eco_drc.rpt and
   5_4_fix_drc.rpt); sign-off finds them (signoff-5).
