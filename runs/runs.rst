@@ -382,6 +382,18 @@ A dash means the stage was not reached.
      - 0
      - 0
      - not read
+   * - top-clock-3
+     - lnb_top
+     - 0525b22, placed by hand on signoff-13's partition views; the trunk
+       change not committed
+     - clock tree and its repair (2,172 hold buffers); the changed trunk
+       stopped in the tree builder (RSZ-3006)
+     - \-
+     - \-
+     - -99.4 before repair (SS)
+     - \-
+     - \-
+     - \-
    * - size-1
      - both
      - abc74f0
@@ -415,4 +427,5 @@ first with every own check inside the run, in signoff-10.rst, the top's
 feed at each partition's centre in ir-probe-1.rst, and the seventh
 closing run, the first with both levels reading SIGNOFF PASS, in
 signoff-11.rst, and the eighth, whose top was continued from its fix
-stage, in signoff-12.rst.
+stage, in signoff-12.rst, and the trace of the top's insertion delay and
+hold buffers in top-clock-3.rst.

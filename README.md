@@ -128,8 +128,15 @@ signoff/pending is gone. These misses, weaknesses and aims stand:
   its gated ones, and five buffers below them on the ungated path), traced
   with OpenSTA on signoff-10's databases. Every other group is padded to
   meet it.
-- The top's tree repair adds about 1,900 hold buffers (1,894 in
-  top-clock-2, 2,096 in signoff-5), against an aim of a few hundred.
+- The top's tree repair adds about 2,000 hold buffers (2,172 in
+  top-clock-3, 1,894 in top-clock-2), against an aim of a few hundred.
+  About 94% sit on the stream inputs (in_data, stat_data), whose 0 ps
+  minimum budget counts from the reference register's early arrival,
+  while the capturing registers are taken late, so the 5% derates on
+  about 740 ps of clock make 74 ps of the worst 99 ps (run top-clock-3).
+  Dropping trunk stages was tried and stopped in the tree builder's net
+  repair (RSZ-3006), and an estimate by hand shows the trunk's buffer
+  pitch close to the best for its wire (same run).
 - The top's flow does not stop on violations that the detailed router
   leaves (it writes them to 5_2_route_drc.rpt, 5_3_eco_drc.rpt and
   5_4_fix_drc.rpt); sign-off finds them (signoff-5).
