@@ -31,7 +31,7 @@ help:
 # a file's content or a setting changes, so a touched file reruns nothing.
 define content_sign
 	@mkdir -p $(dir $@)
-	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@{ sha256sum $(1) | sed 's|  $(CURDIR)/|  |'; echo '$(2)'; } > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "changed: $(notdir $@)"; fi
 endef
 

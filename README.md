@@ -140,9 +140,6 @@ signoff/pending is gone. These misses, weaknesses and aims stand:
 - The top's flow does not stop on violations that the detailed router
   leaves (it writes them to 5_2_route_drc.rpt, 5_3_eco_drc.rpt and
   5_4_fix_drc.rpt); sign-off finds them (signoff-5).
-- The stages' content signatures hold absolute paths (the cell list's
-  make and Tcl files), so a checkout at another path reruns the top from
-  synthesis.
 - Mutation survivors without a port-visible effect are listed in
   run mutants-3, with the reason for each.
 - The cause of an old drain failure at 8/9 rate with an 8-entry FIFO is not
