@@ -85,6 +85,13 @@ signoff_step top_signoff signoff/lnb_top.toml &
 pid_top_signoff=$!
 foreground scan_shift  make check-scan-shift
 foreground four_state  make check-four-state
+
+# Flat timing reads the top's parasitics, which sign-off extracts early in its
+# run: wait for its parasitics line, or for its end.
+while kill -0 "$pid_top_signoff" 2>/dev/null &&
+      ! grep -qE '^(PASS|FAIL|OPEN|N/A) +parasitics' "$out/top_signoff.log"; do
+    sleep 10
+done
 foreground flat_timing make check-flat-timing
 foreground clock_slew  make check-clock-slew
 wait_for top_signoff
