@@ -43,8 +43,8 @@ step() {
 
 # Sign-off's verdict: OPEN leaves only pending rows, and is not a pass.
 signoff_step() {
-    local name="$1" config="$2"
-    step "$name" signoff run "$config" -j "$jobs" "${record[@]}"
+    local name="$1" config="$2" count="${3:-$jobs}"
+    step "$name" signoff run "$config" -j "$count" "${record[@]}"
     if grep -q '^SIGNOFF OPEN' "$out/$name.log"; then
         echo "    $name is open: every miss is on the pending list"
     fi
@@ -65,10 +65,12 @@ wait_for() {
 # Partition, then its sign-off beside the top's layout
 # ------------------------------------------------------------------------------
 
+# The top's stages take 9 threads (top.mk) and the partition's sign-off 6 jobs
+# beside them, so that the two fill 15 cores.
 foreground cells       make cells
 foreground part_layout make -k part-layout part-corners
 names+=(part_signoff)
-signoff_step part_signoff signoff/lnb_part.toml &
+signoff_step part_signoff signoff/lnb_part.toml 6 &
 pid_part_signoff=$!
 foreground top_layout  make -k top-gds top-routed-picture top-final-cells top-final-check
 

@@ -9,7 +9,7 @@ TOP_FLOW     := flow/lnb_top
 TOP_ORFS     := $(TOP_BUILD)/orfs
 TOP_RESULTS  := $(TOP_ORFS)/results/asap7/lnb_top/base
 TOP_REPORTS  := $(TOP_ORFS)/reports/asap7/lnb_top/base
-NUM_CORES    ?= 6
+NUM_CORES    ?= 9
 FLOW_HOME    ?= /opt/orfs/flow
 PYTHON       ?= python3
 
