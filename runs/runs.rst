@@ -382,6 +382,17 @@ A dash means the stage was not reached.
      - 0
      - 0
      - not read
+   * - signoff-13
+     - both
+     - 7085ca9, make signoff from an empty build folder
+     - GDS, whole sign-off at both levels (SIGNOFF PASS at both); scan
+       shift, four-state and flat timing pass in the run
+     - +5.2
+     - 0
+     - +9.4 (FF)
+     - 0
+     - 0
+     - 4,898
    * - top-clock-3
      - lnb_top
      - 0525b22, placed by hand on signoff-13's partition views; the trunk
@@ -428,4 +439,5 @@ feed at each partition's centre in ir-probe-1.rst, and the seventh
 closing run, the first with both levels reading SIGNOFF PASS, in
 signoff-11.rst, and the eighth, whose top was continued from its fix
 stage, in signoff-12.rst, and the trace of the top's insertion delay and
-hold buffers in top-clock-3.rst.
+hold buffers in top-clock-3.rst, and the ninth closing run, end to end,
+in signoff-13.rst.

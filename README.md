@@ -10,9 +10,9 @@ later. FP32 gamma and beta gradient partials are kept over a step and
 drained at its end. It is hardened as two levels: the partition lnb_part
 (six copies) and the top lnb_top.
 
-![Routed top lnb_top with six partitions (run signoff-11)](runs/signoff-11.png)
+![Routed top lnb_top with six partitions (run signoff-13)](runs/signoff-13.png)
 
-The routed top of run signoff-11: six partitions in two rows of three, the
+The routed top of run signoff-13: six partitions in two rows of three, the
 stream pipeline and the clock trunk in the south strip, AHB-Lite and the
 resets in the west band, clk at the south end of the west edge.
 
@@ -21,6 +21,14 @@ resets in the west band, clk at the south end of the west edge.
 Release 1.0 is declared from the closing run release-1, a `make signoff`
 from an empty build folder (runs/release-1.rst). The released databases,
 GDS and views are release-1's, whose top did not pass sign-off.
+
+The latest run is the closing run signoff-13 (runs/signoff-13.rst): `make
+signoff` from an empty build folder at commit 7085ca9, end to end through
+both levels' layout and sign-off. The partition reads SIGNOFF PASS (27
+checks; 28 with --release) and the top SIGNOFF PASS (28 checks), with the
+figures of signoff-12. Scan shift, four-state and flat timing pass in the
+run; the clock slew check and the hand-off had not ended when its record
+was written.
 
 The latest run is signoff-12 (runs/signoff-12.rst): `make signoff` from an
 empty build folder at commit 8120cfa, whose top stopped at the fix stage on
@@ -42,10 +50,10 @@ guards changed after the freeze, with no logic behind them.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 27 checks; 28 with --release | signoff-12 |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 28 checks | signoff-12 |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 27 checks; 28 with --release | signoff-13 |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 28 checks | signoff-12, signoff-13 |
 | Sign-off, top, released | SIGNOFF PASS | SIGNOFF FAIL: 20 checks pass; electrical (1 pin), routing (2 nets on M8), IR (tool model) | release-1 |
-| Setup at SS | 0 ps | +25.0 ps (partition), +5.2 ps (top) | signoff-12 |
+| Setup at SS | 0 ps | +25.0 ps (partition), +5.2 ps (top) | signoff-12, signoff-13 |
 | Hold | 0 ps | +6.1 ps (partition); top +19.7 ps at SS, +10.0 ps at TT, +9.4 ps at FF | signoff-12 |
 | Clock-pin slew at TT | at most 60 ps | 58.0 ps (partition, signoff-11; the same routed partition in signoff-12), 46.4 ps (top) | signoff-11, signoff-12 |
 | Port-register skew | 5% of the period (47 ps) | 34.5 ps (partition, signoff-11); top 23.3 ps at SS, 27.2 ps at TT, 29.2 ps at FF | signoff-11, signoff-12 |
@@ -62,7 +70,7 @@ guards changed after the freeze, with no logic behind them.
 | Cycles per 512-column row | at most 86 | 86 at 6 partitions | signoff-4, short run |
 | Mutants caught | 26 of 30, 14 of 20 | 28 of 30 at both levels; control 15 of 20 (partition), 20 of 20 (top) | signoff-11 |
 | Coverage of lines and branches | 90% | 100% and 97.6% (partition), 99.6% and 98.5% (top) | signoff-11 |
-| Own checks | pass | flat timing (setup +6.1 ps at SS, hold +4.8 ps at FF), scan shift, four-state and clock slew pass on the continued top | signoff-12 |
+| Own checks | pass | flat timing (setup +6.1 ps at SS, hold +4.8 ps at FF), scan shift and four-state pass in the run; clock slew passed in signoff-12 | signoff-13 |
 
 The figures above are from signoff-12 (partition at commit 8120cfa, the
 top's last stages at ff6a3f9), from the closing run signoff-11 at commit
@@ -77,7 +85,7 @@ columns.
 
 ## Open items
 
-No sign-off check of either level is open in signoff-12, and
+No sign-off check of either level is open in signoff-12 or signoff-13, and
 signoff/pending is gone. These misses, weaknesses and aims stand:
 
 - The ECO's rounds route every net again, and setup moved by 22 ps between
