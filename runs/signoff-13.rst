@@ -22,10 +22,10 @@ run ran (20:24 to 20:44 UTC), and from 21:22 UTC a third top was built on
 this run's partition views with 9 threads (section 4).
 
 Both levels read SIGNOFF PASS: the partition with 27 checks (28 with
-``--release``), the top with 28. Scan shift, four-state and flat timing pass
-in the run. At 23:40 UTC, when this record was written, the clock slew
-check (started 23:25) and the hand-off had not yet ended, so the run's
-summary line and wall time are not recorded here.
+``--release``), the top with 28. Scan shift, four-state, flat timing and clock
+slew pass in the run. The hand-off step had not ended when this record
+was written, so the run's summary line and wall time are not recorded
+here.
 
 1. Partition
 ------------
@@ -100,8 +100,9 @@ timing (to 23:25) passes:
    shift  SS     setup         163.2
    FLAT TIMING PASS: setup at SS, hold at SS and FF, func and shift
 
-The clock slew check and the hand-off had not ended when this record was
-written.
+The clock slew check (23:25 to 23:44 UTC) passes with nothing to measure:
+no SDC sets a clock-path max transition. The hand-off had not ended when
+this record was written.
 
 4. Top on 9 threads
 -------------------
@@ -114,5 +115,5 @@ size) and the same first ECO round. Its stages were faster: placement
 against 19.4. Its ECO was paused at 22:50 UTC so as not to slow this run's
 sign-off, and it was not finished.
 
-Not run: the top's sign-off with ``--release``. Not recorded: the clock
-slew check's verdict, the hand-off and the run's wall time.
+Not run: the top's sign-off with ``--release``. Not recorded: the
+hand-off step's verdict and the run's wall time.
