@@ -23,9 +23,8 @@ this run's partition views with 9 threads (section 4).
 
 Both levels read SIGNOFF PASS: the partition with 27 checks (28 with
 ``--release``), the top with 28. Scan shift, four-state, flat timing and clock
-slew pass in the run. The hand-off step had not ended when this record
-was written, so the run's summary line and wall time are not recorded
-here.
+slew pass in the run, and so does the hand-off. The run ended at 23:47 UTC
+with ``signoff steps: 10 passed, 0 failed`` and ``wall time: 5 h 47 min``.
 
 1. Partition
 ------------
@@ -101,8 +100,8 @@ timing (to 23:25) passes:
    FLAT TIMING PASS: setup at SS, hold at SS and FF, func and shift
 
 The clock slew check (23:25 to 23:44 UTC) passes with nothing to measure:
-no SDC sets a clock-path max transition. The hand-off had not ended when
-this record was written.
+no SDC sets a clock-path max transition. The hand-off ended at 23:47 UTC and
+passed.
 
 4. Top on 9 threads
 -------------------
@@ -115,5 +114,4 @@ size) and the same first ECO round. Its stages were faster: placement
 against 19.4. Its ECO was paused at 22:50 UTC so as not to slow this run's
 sign-off, and it was not finished.
 
-Not run: the top's sign-off with ``--release``. Not recorded: the
-hand-off step's verdict and the run's wall time.
+Not run: the top's sign-off with ``--release``.

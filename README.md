@@ -26,9 +26,8 @@ The latest run is the closing run signoff-13 (runs/signoff-13.rst): `make
 signoff` from an empty build folder at commit 7085ca9, end to end through
 both levels' layout and sign-off. The partition reads SIGNOFF PASS (27
 checks; 28 with --release) and the top SIGNOFF PASS (28 checks), with the
-figures of signoff-12. Scan shift, four-state, flat timing and clock slew
-pass in the run; the hand-off step had not ended when its record was
-written.
+figures of signoff-12. Scan shift, four-state, flat timing, clock slew and
+the hand-off pass in the run (10 steps of 10, 5 h 47 min).
 
 The latest run is signoff-12 (runs/signoff-12.rst): `make signoff` from an
 empty build folder at commit 8120cfa, whose top stopped at the fix stage on
