@@ -319,15 +319,16 @@ dx_valid                  low at once, rows lost     low until the first row acc
 drain_valid               low at once, drain lost    low until a drain requested after     unchanged
                                                      the reset starts
 dx_ready, drain_ready     ignored                    used                                  used
-ahb_hreadyout, ahb_hresp  ERROR to every access      ERROR for up to three hclk edges,     high, OKAY, no
+ahb_hreadyout, ahb_hresp  ERROR to every access      ERROR for up to four hclk edges,      high, OKAY, no
                                                      then as section 4.3                   transfer taken
 Registers (section 4.2)   reset values               reset values until written            kept
 ========================  =========================  ====================================  ====================
 
 After hresetn is released, a transfer in the first hclk cycle is taken. It
-waits only if the acknowledge of a handshake from before the reset has not
-yet fallen. drain_last, dx_data and drain_data have no meaning while their
-valid is low.
+waits only while a handshake from before the reset is still open, until that
+handshake's acknowledge has risen and fallen, and is then served.
+drain_last, dx_data and drain_data have no meaning while their valid is
+low.
 
 -----------------------
 7. Requests that meet
@@ -388,7 +389,7 @@ Read after a write to the same register                   returns the written va
 STATUS read after a DRAIN write                           DRAIN_PENDING or DRAINING set, or both clear once that
                                                           drain's drain_last has been accepted
 Access while rst_n is asserted                            ERROR
-Access in the first hclk cycles after rst_n               ERROR for up to three hclk edges after rst_n is released
+Access in the first hclk cycles after rst_n               ERROR for up to four hclk edges after rst_n is released
                                                           (section 6), then served
 Access while hresetn is asserted                          not taken, zero-wait OKAY
 Access in the first hclk cycle after hresetn              taken and served
@@ -411,10 +412,10 @@ states why their requests never collide.
 ====================  =====================================  ============================================================
 Memory                Users                                  Outcome
 ====================  =====================================  ============================================================
-Row buffer            input pass writes, apply reads         writes on even and reads on odd cycles of a common parity
-                                                             flop, so one port serves both. Row r + 2 writes word w only
-                                                             after row r has read it (hazard rule of Harpalyke-LNB
-                                                             specification, section 6.2).
+Row buffer            input pass writes, apply reads         a read takes the port, and a write waits at most two cycles
+                                                             for a cycle without a read of its macro. Row r + 2 writes
+                                                             word w only after row r has read it (hazard rule of
+                                                             Harpalyke-LNB specification, section 6.2).
 Gamma                 input pass reads, gamma writes         writes only with no step open and READY low, while no
                                                              column issues
 Partials, read port   read-add-write, drain                  the drain starts only when every partition is idle and the

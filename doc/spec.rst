@@ -368,10 +368,13 @@ Partials    fakeregfile_128x64  4      local column l in memory l mod 4 at entry
                                        word {dbeta [63:32], dgamma [31:0]}
 ==========  ==================  =====  ================================================================
 
-The row buffer macros are single port. Writes use the even cycles and reads
-the odd cycles of a free-running parity flop, and a word that waits for its
-cycle is held one cycle. A row writes one word every two slots and the apply
-reads at most one word every two cycles, and neither falls behind. The gamma
+The row buffer macros are single port, and the apply's read takes the port.
+A write waits in a holding register while its macro is read, at most one
+cycle for a full word and two for a row's closing half word. A row writes
+one word every two slots. The apply reads a full word at most every two
+cycles and a row's closing half word in one, and it reads a row's first word
+in the cycle the row starts. A row of S slots is therefore read in S cycles,
+and neither side falls behind. The gamma
 word is read once every four slots during the input pass and written by
 read-modify-write only while no step is open.
 
@@ -419,8 +422,9 @@ shift  10 ns     10 ns                        1        1
 The partition has no test_mode port, and its shift mode holds scan_en = 1
 alone. Only the AHB-Lite slave and the request half of the bridge run on
 hclk. The request and acknowledge cross through two-flop synchronizers
-(lnb_sync) while address, data and response are held, and the hclk side sees
-the core reset through its own lnb_rst_sync.
+(lnb_sync) while address, data and response are held. The hclk side sees
+the core reset through its own lnb_rst_sync and one more register, so every
+hclk flop sees the reset's assertion at the same edge.
 
 Clock gates are the kit cell ICGx2_ASAP7_75t_R behind the lnb_icg wrapper,
 with scan_en on the test enable. Pipeline stage groups are gated by their
@@ -784,7 +788,7 @@ for it. The unit then has about 331,000 placed instances and 42 macros.
 The cells per module of both levels are listed in the generated table of
 Harpalyke-LNB module cell counts, section 1 (Module cell counts). The table
 comes from a hierarchical synthesis of each level beside the flat one that
-the flow hardens (run size-1).
+the flow hardens (run size-2).
 
 --------------------------
 16. Sizing rule
@@ -888,7 +892,8 @@ design file, selected by +test, and are listed in the following table.
 Run                     Content
 ======================  ===========================================================================
 workload                sustained rows of the longest length, the activity window for power
-short                   sustained 512-column rows, ROW_COUNT reads, row buffer hazard, sparse beats
+short                   sustained 512-column rows, ROW_COUNT reads, row buffer hazard, sparse beats,
+                        sustained 520-column rows, whose slot count is odd
 random (seeds 1 and 2)  random row lengths, backpressure, statistics timing and DRAIN points
 gamma                   gamma loads with half-used words, single columns and the index wrap
 drain                   DRAIN mid-row, under dx_ready low, with no rows and across length changes
@@ -955,6 +960,10 @@ fabric_reset_first_write      fabric_reset  GAMMA_IDX, ROW_COLS and DRAIN writes
                                             after hresetn, each seen to take effect
 fabric_reset_transfer_cycles  fabric_reset  hresetn at each hclk edge of a ROW_COLS and of a GAMMA_IDX
                                             write, dropped up to the request edge and written after it
+fabric_reset_gamma_cut        fabric_reset  hresetn first low 1 to 4 hclk edges after the request edge of a
+                                            GAMMA_DATA write, then an ID read or a GAMMA_IDX write in the
+                                            first hclk cycle after it. The cut write and the access must
+                                            both take effect.
 both_reset_in_traffic         both_reset    both resets at random points of row traffic, twice
 both_reset_in_drain           both_reset    both resets during a drain
 both_reset_transfer_cycles    both_reset    hresetn at each hclk edge of a ROW_COLS write, with rst_n 0, 1

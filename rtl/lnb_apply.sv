@@ -18,7 +18,6 @@ module lnb_apply
   input  logic [1:0][7:0] row_end_word,
   input  logic [1:0]      row_end_half,
   output logic [1:0]      row_release,
-  input  logic            rd_phase,
   output logic            rd_en,
   output logic            rd_sel,
   output logic [7:0]      rd_addr,
@@ -37,8 +36,8 @@ module lnb_apply
   localparam int T_T5   = M + 2 * A;
   localparam int T_PUSH = M + 3 * A;
 
-  // Room for every result in flight at one word per two cycles, with the
-  // head entry, so that an unstalled stream runs at full rate.
+  // Room for every result in flight at one slot per cycle, with the head
+  // entry, so that an unstalled stream runs at full rate.
   localparam int FIFO_DEPTH = 24;
   localparam int COUNT_W    = $clog2(FIFO_DEPTH + 1);
 
@@ -99,13 +98,19 @@ module lnb_apply
   // ==========================================================================
   // Word read sequencer
   // ==========================================================================
+  // A full word is read every two cycles and a row's closing half word takes
+  // one. A row's first word is read in its start cycle, so a half word is
+  // followed at once by the next row.
   logic               active;
   logic               cur_sel;
   logic [7:0]         cur_word;
   logic [7:0]         end_word;
   logic               end_half;
+  logic               seq_sel;
+  logic [7:0]         seq_word;
   logic               word_is_end;
   logic [5:0]         word_slots;
+  logic               rd_block;
   logic               credit_ok;
   logic [COUNT_W-1:0] fifo_count;
   logic [5:0]         pending;
@@ -113,33 +118,43 @@ module lnb_apply
 
   assign row_start   = !active && cst_ready[apply_parity] && row_ready[apply_parity];
   assign row_release = row_start ? (apply_parity ? 2'b10 : 2'b01) : 2'b00;
-  assign word_is_end = (cur_word == end_word);
-  assign word_slots  = (word_is_end && end_half) ? 6'd1 : 6'd2;
+  assign seq_sel     = active ? cur_sel : apply_parity;
+  assign seq_word    = active ? cur_word : 8'd0;
+  assign word_is_end = active ? (cur_word == end_word) : (row_end_word[apply_parity] == 8'd0);
+  assign word_slots  = (word_is_end && (active ? end_half : row_end_half[apply_parity])) ? 6'd1 : 6'd2;
   assign credit_ok   = (6'(fifo_count) + pending + 6'd2) <= 6'(FIFO_DEPTH);
-  assign rd_en       = active && rd_phase && credit_ok;
-  assign rd_sel      = cur_sel;
-  assign rd_addr     = cur_word;
+  assign rd_en       = (active || row_start) && !rd_block && credit_ok;
+  assign rd_sel      = seq_sel;
+  assign rd_addr     = seq_word;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       active       <= 1'b0;
       apply_parity <= 1'b0;
-    end else if (row_start) begin
-      active       <= 1'b1;
-      apply_parity <= ~apply_parity;
-    end else if (rd_en && word_is_end) begin
-      active       <= 1'b0;
+      rd_block     <= 1'b0;
+    end else begin
+      if (row_start) begin
+        apply_parity <= ~apply_parity;
+      end
+      if (rd_en && word_is_end) begin
+        active <= 1'b0;
+      end else if (row_start) begin
+        active <= 1'b1;
+      end
+      rd_block <= rd_en && (word_slots == 6'd2);
     end
   end
 
   always_ff @(posedge clk) begin
     if (row_start) begin
       cur_sel  <= apply_parity;
-      cur_word <= 8'd0;
       end_word <= row_end_word[apply_parity];
       end_half <= row_end_half[apply_parity];
-    end else if (rd_en) begin
-      cur_word <= cur_word + 8'd1;
+    end
+    if (rd_en) begin
+      cur_word <= seq_word + 8'd1;
+    end else if (row_start) begin
+      cur_word <= 8'd0;
     end
   end
 
@@ -163,8 +178,8 @@ module lnb_apply
   // ==========================================================================
   // Word to slots
   // ==========================================================================
-  // Both halves are taken in the cycle after the read, because a write on
-  // the next even cycle can reload the macro output.
+  // Both halves are taken in the cycle after the read, because a write in
+  // the next cycle can reload the macro output.
   logic        read_1;
   logic        read_two;
   logic        read_first;
@@ -186,8 +201,8 @@ module lnb_apply
   always_ff @(posedge clk) begin
     if (rd_en) begin
       read_two   <= (word_slots == 6'd2);
-      read_first <= (cur_word == 8'd0);
-      read_sel   <= cur_sel;
+      read_first <= (seq_word == 8'd0);
+      read_sel   <= seq_sel;
     end
     if (read_1) begin
       high_sel <= read_sel;

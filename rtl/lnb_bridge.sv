@@ -37,16 +37,25 @@ module lnb_bridge (
   logic        req_sync;
   logic        ack;
   logic        busy;
+  logic        core_rst_n;
+  logic        cut;
 
   // --------------------------------------------------------------------------
   // Fabric clock side
   // --------------------------------------------------------------------------
 
+  // The synchronizer's output falls with rst_n at any time, so it is
+  // registered once more before any use, and every hclk flop sees the
+  // assertion at the same edge.
   lnb_rst_sync u_core_rst_sync (
     .clk         (hclk),
     .rst_n_async (core_rst_n_async),
-    .rst_n_sync  (core_up)
+    .rst_n_sync  (core_rst_n)
   );
+
+  always_ff @(posedge hclk) begin
+    core_up <= core_rst_n;
+  end
 
   always_ff @(posedge hclk) begin
     if (capture_addr) begin
@@ -60,16 +69,22 @@ module lnb_bridge (
 
   // The request rises one cycle after the write data is captured and only
   // if hresetn is still high at that edge; a new request also waits for the
-  // acknowledge of the previous one to fall.
+  // acknowledge of the previous one to fall. A request cut by hresetn stays
+  // up until its acknowledge, which no later transfer takes as its own.
   always_ff @(posedge hclk) begin
-    if (!hresetn) begin
+    if (!core_up) begin
       req <= 1'b0;
+      cut <= 1'b0;
     end else if (req) begin
-      if (ack_sync || !core_up) begin
+      if (ack_sync) begin
         req <= 1'b0;
+        cut <= 1'b0;
+      end else if (!hresetn) begin
+        cut <= 1'b1;
       end
-    end else if (request && !ack_sync && core_up) begin
+    end else if (hresetn && request && !ack_sync) begin
       req <= 1'b1;
+      cut <= 1'b0;
     end
   end
 
@@ -79,7 +94,7 @@ module lnb_bridge (
     .q   (ack_sync)
   );
 
-  assign done = req & ack_sync;
+  assign done = req & ack_sync & !cut;
 
   // --------------------------------------------------------------------------
   // Core clock side

@@ -205,7 +205,6 @@ module lnb_part (
   logic [1:0][7:0]  row_end_word;
   logic [1:0]       row_end_half;
   logic [1:0]       row_release;
-  logic             rd_phase;
   logic             rd_en;
   logic             rd_sel;
   logic [7:0]       rd_addr;
@@ -222,7 +221,6 @@ module lnb_part (
     .row_end_word (row_end_word),
     .row_end_half (row_end_half),
     .row_release  (row_release),
-    .rd_phase     (rd_phase),
     .rd_en        (rd_en),
     .rd_sel       (rd_sel),
     .rd_addr      (rd_addr),
@@ -240,7 +238,6 @@ module lnb_part (
     .row_end_word (row_end_word),
     .row_end_half (row_end_half),
     .row_release  (row_release),
-    .rd_phase     (rd_phase),
     .rd_en        (rd_en),
     .rd_sel       (rd_sel),
     .rd_addr      (rd_addr),

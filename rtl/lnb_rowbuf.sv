@@ -18,28 +18,12 @@ module lnb_rowbuf (
   output logic [1:0]      row_end_half,
   input  logic [1:0]      row_release,
 
-  // apply read port, odd cycles only
-  output logic            rd_phase,
+  // apply read port
   input  logic            rd_en,
   input  logic            rd_sel,
   input  logic [7:0]      rd_addr,
   output logic [127:0]    rd_data
 );
-
-  // ==========================================================================
-  // Cycle parity
-  // ==========================================================================
-  logic phase;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      phase <= 1'b0;
-    end else begin
-      phase <= ~phase;
-    end
-  end
-
-  assign rd_phase = phase;
 
   // ==========================================================================
   // Word assembly
@@ -73,10 +57,11 @@ module lnb_rowbuf (
   // ==========================================================================
   // Write holding registers
   // ==========================================================================
-  // Full words come at least two cycles apart and wait at most one cycle for
-  // an even cycle. A half word can follow the row's last full word in the
-  // next cycle, so it has its own register and can wait one more even cycle
-  // behind that word in the same macro.
+  // A write waits while the apply reads its macro. Reads of one macro are at
+  // least two cycles apart and full words come at least two cycles apart, so
+  // a full word waits at most one cycle. A half word can follow the row's
+  // last full word in the next cycle, so it has its own register and can
+  // wait two cycles behind that word and a read of the same macro.
   logic         full_pending;
   logic [127:0] full_word;
   logic [7:0]   full_addr;
@@ -90,8 +75,12 @@ module lnb_rowbuf (
   logic         half_sel;
   logic         half_now;
 
-  assign full_now = full_pending && !phase;
-  assign half_now = half_pending && !phase && !(full_pending && (full_sel == half_sel));
+  logic [1:0]   read_here;
+
+  assign read_here[0] = rd_en && !rd_sel;
+  assign read_here[1] = rd_en && rd_sel;
+  assign full_now     = full_pending && !read_here[full_sel];
+  assign half_now     = half_pending && !read_here[half_sel] && !(full_pending && (full_sel == half_sel));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -168,19 +157,20 @@ module lnb_rowbuf (
   // ==========================================================================
   logic [127:0] rdata [2];
   logic         rd_sel_q;
+  logic         rd_last;
 
   for (genvar p = 0; p < 2; p++) begin : g_mem
     logic full_here;
     logic half_here;
 
-    assign full_here = full_now && (full_sel == 1'(p));
-    assign half_here = half_now && (half_sel == 1'(p));
+    assign full_here = full_pending && (full_sel == 1'(p));
+    assign half_here = half_pending && (half_sel == 1'(p));
 
     lnb_mem_rowbuf u_mem (
       .clk   (clk),
-      .ce    (full_here || half_here || (rd_en && (rd_sel == 1'(p)))),
-      .we    (full_here || half_here),
-      .addr  (full_here ? full_addr : (half_here ? half_addr : rd_addr)),
+      .ce    (read_here[p] || full_here || half_here),
+      .we    (!read_here[p] && (full_here || half_here)),
+      .addr  (read_here[p] ? rd_addr : (full_here ? full_addr : half_addr)),
       .wdata (full_here ? full_word : {half_slot, half_slot}),
       .rdata (rdata[p])
     );
@@ -189,6 +179,14 @@ module lnb_rowbuf (
   always_ff @(posedge clk) begin
     if (rd_en) begin
       rd_sel_q <= rd_sel;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rd_last <= 1'b0;
+    end else begin
+      rd_last <= rd_en;
     end
   end
 
@@ -234,7 +232,7 @@ module lnb_rowbuf (
       assert (half_age <= 2'd2);
       assert (!(full_done && full_pending && !full_now));
       assert (!(half_done && half_pending && !half_now));
-      assert (!(rd_en && !phase));
+      assert (!(rd_en && rd_last && (rd_sel == rd_sel_q)));
       assert (!(full_now && row_ready[full_sel]));
       assert (!(half_now && row_ready[half_sel]));
     end

@@ -25,6 +25,7 @@ module lnb_tb;
   localparam int          MIN_PARTS        = 6;
   localparam int          FIGURE_ROWS      = 8;
   localparam int          SWEEP_ROWS       = 28;
+  localparam int          ODD_ROWS         = 16;
   localparam int          HAZARD_ROWS      = 6;
   localparam int          HAZARD_BURSTS    = 40;
   localparam logic [31:0] ID_VALUE         = 32'h4C4E_4200;
@@ -734,6 +735,7 @@ module lnb_tb;
   bit      fabric_reset_request = 0;
   longint  fabric_reset_at      = -1;
   bit      in_fabric_reset      = 0;
+  longint  fabric_release_hcycle = -1;
   bit      fabric_known         = 0;
   int      fabric_reset_edges   = 0;
   bit      data_owner           = 0;
@@ -853,6 +855,7 @@ module lnb_tb;
       if (fabric_reset_edges > HRST_HCLK_CYCLES) begin
         in_fabric_reset = 1'b0;
         fabric_known    = 1'b1;
+        fabric_release_hcycle = hcycle;
         hresetn        <= 1'b1;
         advance         = 1'b1;
       end else begin
@@ -1558,6 +1561,23 @@ module lnb_tb;
     wait_rows_done();
     set_traffic(0, 0, 0, 0);
     drain_step();
+    odd_slot_rows();
+  endtask
+
+  // Sustained 520-column rows, an odd slot count at 6, 7 and 8 partitions.
+  // Input is held until the statistics are ahead of the rows.
+  task automatic odd_slot_rows();
+    int cols = MIN_COLS + COL_STEP;
+    set_row_cols(cols);
+    load_gamma(MIN_COLS, COL_STEP);
+    set_traffic(0, 0, 0, 0);
+    in_hold = 1'b1;
+    queue_rows(ODD_ROWS, cols, DATA_NORMAL);
+    wait_clk(100);
+    in_hold = 1'b0;
+    wait_rows_done();
+    print_figure("odd_row_cycles", cols);
+    drain_step();
   endtask
 
   // ROW_COUNT read while the last dx beat of a row is taken, one clk cycle
@@ -2260,11 +2280,58 @@ module lnb_tb;
           reg_row_cols = int'(after.rdata);
       end
     end
+    fabric_reset_gamma_cut(cols);
     wait_ready();
     set_row_cols(cols);
     queue_rows(2, cols, DATA_NORMAL);
     wait_rows_done();
     drain_step();
+  endtask
+
+  // hresetn first sampled low one to four edges after the request edge of a
+  // GAMMA_DATA write, while the core still stores it, then a read or a
+  // GAMMA_IDX write in the first hclk cycle after hresetn. The cut column is
+  // checked by the rows that follow.
+  task automatic fabric_reset_gamma_cut(int cols);
+    int          column;
+    logic [15:0] value;
+    ahb_op       op;
+    ahb_op       after;
+    reset_case("fabric_reset_gamma_cut");
+    for (int k = 3; k <= 6; k++) begin
+      for (int write = 0; write < 2; write++) begin
+        column = rand_range(0, cols - 1);
+        value  = row_plan::rand_bf16(124, 129);
+        reg_write_checked(REG_GAMMA_IDX, 32'(column));
+        op        = new_op(1'b1, REG_GAMMA_DATA, {16'h0000, value});
+        op.what   = "GAMMA_DATA write cut by hresetn";
+        op.apply  = 1'b0;
+        op.cut_at = k;
+        if (write) begin
+          after      = new_op(1'b1, REG_GAMMA_IDX, 32'(rand_range(0, max_cols - 1)));
+          after.what = $sformatf("GAMMA_IDX write after a GAMMA_DATA write cut at edge %0d", k);
+        end else begin
+          after                   = new_op(1'b0, REG_ID, 32'd0);
+          after.what              = $sformatf("ID read after a GAMMA_DATA write cut at edge %0d", k);
+          after.expect_data_known = 1'b1;
+          after.expect_data       = ID_VALUE + 32'(parts);
+        end
+        after.expect_resp_known = 1'b1;
+        after.expect_resp       = RESP_OKAY;
+
+        // the access waits in the queue until hresetn has cut the write
+        ahb_do(op);
+        if (!op.cut)
+          fail($sformatf("GAMMA_DATA write answered before hresetn at edge %0d", k));
+        apply_write(REG_GAMMA_DATA, op.wdata);
+        ahb_do(after);
+        if (after.launch_hcycle != fabric_release_hcycle)
+          fail($sformatf("access after hresetn sampled %0d hclk edges late",
+                         after.launch_hcycle - fabric_release_hcycle));
+        reg_expect(REG_GAMMA_IDX, 32'(reg_gamma_idx), 32'hFFFF_FFFF,
+                   $sformatf("GAMMA_IDX after a GAMMA_DATA write cut at edge %0d", k));
+      end
+    end
   endtask
 
   // Both resets together, in traffic and at each cycle of a write
