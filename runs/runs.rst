@@ -415,6 +415,27 @@ A dash means the stage was not reached.
      - \-
      - \-
      - \-
+   * - mends-1
+     - both
+     - bench on 9d1731d and on the mended RTL
+     - RTL and bench: odd slot count in S cycles, handshake cut by
+       hresetn, core_up registered on hclk
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - size-2
+     - both
+     - the mended RTL (mends-1)
+     - hierarchical synthesis
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
 
 Records of the runs are in the files beside this table. The sign-off runs
 of both levels are recorded in signoff-1.rst and signoff-2.rst, the
@@ -440,4 +461,5 @@ closing run, the first with both levels reading SIGNOFF PASS, in
 signoff-11.rst, and the eighth, whose top was continued from its fix
 stage, in signoff-12.rst, and the trace of the top's insertion delay and
 hold buffers in top-clock-3.rst, and the ninth closing run, end to end,
-in signoff-13.rst.
+in signoff-13.rst, and the three RTL mends after the freeze with their
+tests in mends-1.rst.
