@@ -120,6 +120,7 @@ input skid and in_ready falls when the skid is full.
 
 The drain returns N beats, one column each, in column order from 0 to N - 1,
 with drain_last high on column N - 1. N is latched when the drain starts.
+While drain_ready is high, the drain returns one column per cycle.
 
 3.4 Ready timing
 ================
@@ -130,8 +131,9 @@ one cycle later. While a ready is high, the beat that could transfer in that
 cycle is counted as taken, whether or not it is offered.
 
 The input skid holds three beats at P = 6 and 8 and four at P = 7. in_ready
-is high in a cycle only if, in the cycle before, READY was high, no
-configuration write was being decided (section 4.4), the drain rules of
+is high in a cycle only if, in the cycle before, READY was high, no write
+to ROW_COLS, GAMMA_IDX or GAMMA_DATA was holding it low (section 4.4), the
+drain rules of
 section 5 allowed it, and the skid had room for the beat in the pin
 register, the beat that could transfer in that cycle and one more. At P = 6
 and 7 the slots empty the skid at P columns a cycle, so in a long row
@@ -242,7 +244,11 @@ Range checks apply to the whole written word. Bits [31:1] of CMD and
 
 Each access reaches the registers in one clk cycle, called R here, which
 the clock crossing places a variable number of cycles after the address
-phase. The access is checked in R + 1 and a write takes effect in R + 2. The
+phase. R begins at the third clk edge after the request edge (section 4.1).
+A read returns the value of R + 1. ahb_hreadyout rises at the third hclk
+edge after the end of R + 2, or of R + 24 for a GAMMA_DATA write. Each
+synchronizer can add one edge. The access is checked in R + 1 and a write
+takes effect in R + 2. The
 response leaves the clk domain in R + 2, except for a GAMMA_DATA write that
 does not fail, so a master that has seen the OKAY of a write sees its effect
 in every later access.
@@ -254,7 +260,8 @@ R + 1 to R + 3, or to R + 2 if its value makes it fail. A ROW_COLS write then
 keeps READY and in_ready low until invN is ready, so in_ready is low from
 R + 1 to R + 31. A GAMMA_DATA write is answered when its read-modify-write is
 done, in R + 24, and in_ready is low from R + 1 to R + 24. A DRAIN write
-makes the drain pending from R + 2, as section 5 describes.
+makes the drain pending from R + 2, as section 5 describes. A write refused
+because a step is open, a read and a CMD write do not hold in_ready.
 
 ----------------------
 5. Steps and drain
@@ -294,7 +301,8 @@ drain_valid rises, no earlier than the second cycle after the step's last dx
 beat is accepted. ROW_COUNT then counts every row of the step, and the
 drained partials contain every accepted beat.
 
-Each partial is written to zero as it is read. A drain with no row since the
+Each partial is written to zero as it is read. The clear pass and the drain
+write each partial to +0 (0x00000000). A drain with no row since the
 previous drain, or since core reset, returns N beats of zeros.
 
 ---------
@@ -311,8 +319,10 @@ Port                      While rst_n is asserted    After rst_n is released    
                                                                                            asserted
 ========================  =========================  ====================================  ====================
 in_ready                  low at once                low until READY                       unchanged
-stat_ready                low at once                low for at least the first three       unchanged
-                                                     cycles, then as section 3.4
+stat_ready                low at once                low until the fourth clk edge after   unchanged
+                                                     the release (the fifth where the
+                                                     release falls close to a clk edge),
+                                                     then as section 3.4
 dx_valid                  low at once, rows lost     low until the first row accepted      unchanged
                                                      after the reset returns its first
                                                      beat
