@@ -150,6 +150,8 @@ PART_STAGES = cts:3_place:4_1_cts repair:4_1_cts:4_2_repair grt:4_2_repair:5_1_g
 
 # One signature and one database a stage, each from the database before it.
 # A failed stage leaves no database behind.
+# A stage that keeps its input copies it with its old date, which would
+# leave it older than its signature, so the result is touched.
 define part_stage
 $$(PART_BUILD)/$(1).sig: content-force | $$(PART_BUILD)/$(2).odb
 	$$(call content_sign,$$(PART_BUILD)/$(2).odb flow/lnb_part/$(1).tcl $$(PART_LATE),$$(PART_LATE_THREADS))
@@ -157,6 +159,7 @@ $$(PART_BUILD)/$(1).sig: content-force | $$(PART_BUILD)/$(2).odb
 $$(PART_BUILD)/$(3).odb: $$(PART_BUILD)/$(1).sig
 	$$(call part_run,flow/lnb_part/$(1).tcl,$(1),,$$(PART_LATE_THREADS)) || { rm -f $$@; exit 1; }
 	@test -f $$@ && ! grep -q '^\[ERROR' $$(PART_LOGS)/$(1).log || { rm -f $$@; echo "$(1) failed"; exit 1; }
+	@touch $$@
 
 part-$(1): $$(PART_BUILD)/$(3).odb
 endef

@@ -3,7 +3,7 @@
 # ==============================================================================
 
 source flow/lnb_top/common.tcl
-load_stage 5_4_fix {ss ff}
+load_stage 5_5_hold {ss ff}
 set ::clock_tree_built 1
 read_sdc constraints/lnb_top.sdc
 

@@ -68,7 +68,7 @@ TOP_ORFS_MAKE = taskset -c $(TOP_CPUS) $(MAKE) --no-print-directory -C $(FLOW_HO
 	TOP_ROOT=$(CURDIR) TOP_RTL="$(abspath $(TOP_RTL))" NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS="$(TOP_DONT_USE)"
 
-.PHONY: top-synth top-floorplan top-pins top-pdn top-scan top-place top-cts top-grt top-route top-eco top-fix top-final \
+.PHONY: top-synth top-floorplan top-pins top-pdn top-scan top-place top-cts top-grt top-route top-eco top-fix top-hold top-final \
         top-gds top-timing top-cuts top-picture top-routed-picture \
         top-final-cells top-final-check top-clean
 
@@ -94,6 +94,8 @@ TOP_TIME     = /usr/bin/time -f 'elapsed %e s, peak memory %M kB'
 TOP_COMMON   = $(TOP_FLOW)/common.tcl flow/common/kit.tcl $(CELLS_TCL) $(PART_LEF) $(PART_LIB_SLOW) $(PART_LIB_FAST)
 
 # One signature and one database a stage. A failed stage leaves no database.
+# A stage that keeps an earlier round's database copies it with its old date,
+# which would leave it older than its signature, so the result is touched.
 define top_stage
 $(TOP_BUILD)/$(1).sig: content-force | $(2) $(TOP_COMMON)
 	$$(call content_sign,$(2) $(TOP_FLOW)/$(3).tcl $(TOP_COMMON),$(NUM_CORES))
@@ -102,6 +104,7 @@ $(TOP_BUILD)/$(1).odb: $(TOP_BUILD)/$(1).sig
 	TOP_THREADS=$(NUM_CORES) $(TOP_TIME) $(TOP_OPENROAD) -log $(TOP_BUILD)/$(1).log $(TOP_FLOW)/$(3).tcl \
 	  || { rm -f $$@; exit 1; }
 	@test -f $$@ && ! grep -q '^\[ERROR' $(TOP_BUILD)/$(1).log || { rm -f $$@; echo "$(1) failed"; exit 1; }
+	@touch $$@
 endef
 
 $(eval $(call top_stage,2_1_floorplan,$(TOP_BUILD)/1_synth.v $(PART_OUTLINE) constraints/lnb_top.sdc,floorplan))
@@ -114,7 +117,8 @@ $(eval $(call top_stage,5_1_grt,$(TOP_BUILD)/4_cts.odb,global_route))
 $(eval $(call top_stage,5_2_route,$(TOP_BUILD)/5_1_grt.odb,detail_route))
 $(eval $(call top_stage,5_3_eco,$(TOP_BUILD)/5_2_route.odb flow/common/eco.tcl flow/lnb_top/repair.tcl,eco))
 $(eval $(call top_stage,5_4_fix,$(TOP_BUILD)/5_3_eco.odb $(TOP_BUILD)/5_3_eco.spef flow/common/eco.tcl flow/lnb_top/repair.tcl,fix))
-$(eval $(call top_stage,6_final,$(TOP_BUILD)/5_4_fix.odb,final))
+$(eval $(call top_stage,5_5_hold,$(TOP_BUILD)/5_4_fix.odb $(TOP_BUILD)/5_4_fix.spef flow/common/eco.tcl flow/lnb_top/repair.tcl,hold))
+$(eval $(call top_stage,6_final,$(TOP_BUILD)/5_5_hold.odb,final))
 
 top-floorplan: $(TOP_BUILD)/2_1_floorplan.odb
 top-pins:      $(TOP_BUILD)/2_2_pins.odb
@@ -126,6 +130,7 @@ top-grt:       $(TOP_BUILD)/5_1_grt.odb
 top-route:     $(TOP_BUILD)/5_2_route.odb
 top-eco:       $(TOP_BUILD)/5_3_eco.odb
 top-fix:       $(TOP_BUILD)/5_4_fix.odb
+top-hold:      $(TOP_BUILD)/5_5_hold.odb
 top-final:     $(TOP_BUILD)/6_final.odb
 
 # ------------------------------------------------------------------------------
