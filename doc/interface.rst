@@ -245,13 +245,14 @@ Range checks apply to the whole written word. Bits [31:1] of CMD and
 Each access reaches the registers in one clk cycle, called R here, which
 the clock crossing places a variable number of cycles after the address
 phase. R begins at the third clk edge after the request edge (section 4.1).
-A read returns the value of R + 1. ahb_hreadyout rises at the third hclk
-edge after the end of R + 2, or of R + 24 for a GAMMA_DATA write. Each
-synchronizer can add one edge. The access is checked in R + 1 and a write
-takes effect in R + 2. The
-response leaves the clk domain in R + 2, except for a GAMMA_DATA write that
-does not fail, so a master that has seen the OKAY of a write sees its effect
-in every later access.
+A read returns the value of R + 1. The answer begins at the third hclk
+edge after the end of R + 2, or of R + 24 for a GAMMA_DATA write:
+ahb_hreadyout rises there, or for an ERROR ahb_hresp, with ahb_hreadyout
+one edge later. Each synchronizer can add one edge. The access is checked
+in R + 1 and a write takes effect in R + 2. The response leaves the clk
+domain in R + 2, except for a GAMMA_DATA write that does not fail, so a
+master that has seen the OKAY of a write sees its effect in every later
+access.
 
 A write to ROW_COLS, GAMMA_IDX or GAMMA_DATA gets ERROR when a step is open
 in R, and a step counts as open from the cycle its first beat is accepted.
@@ -333,6 +334,9 @@ ahb_hreadyout, ahb_hresp  ERROR to every access      ERROR for up to four hclk e
                                                      then as section 4.3                   transfer taken
 Registers (section 4.2)   reset values               reset values until written            kept
 ========================  =========================  ====================================  ====================
+
+The ERROR window counts the hclk edges that sample the address phase, and
+in a zero-delay simulation it ends one edge earlier.
 
 After hresetn is released, a transfer in the first hclk cycle is taken. It
 waits only while a handshake from before the reset is still open, until that
@@ -480,8 +484,9 @@ scan_out    out  4      scan chain outputs, tied low in RTL and stitched in the 
 The partition ports follow these rules:
 
 1. The apply reads words 0 to ceil(S / 2) - 1 of a row in order, where S is
-   the number of slots of the row. It reads at most one word every two
-   cycles and pulses app_rd once per word, alike in all partitions.
+   the number of slots of the row. It reads a full word at most every two
+   cycles and a row's closing half word in one, and pulses app_rd once per
+   word, alike in all partitions.
 2. The output FIFO holds at least 16 entries and every result in flight. The
    apply issues a word only while the FIFO has room for everything in
    flight. dx_valid is high while the FIFO is not empty and the registered
