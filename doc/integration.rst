@@ -110,7 +110,21 @@ derates aside while it times them: the data path is not made 5% slower nor
 the register's clock 5% faster for setup, nor the other way round for hold.
 The chip's derates cannot add this back, because they scale delays and not
 check figures. The clock-to-output and combinational arcs are delays and
-take the chip's derates like any cell's.
+take the chip's derates like any cell's, on top of what they already hold.
+
+The clock-to-output arcs hold about the late derate. In run signoff-14 the
+partition's fast view gave dx_data[9] 228.8 ps after clk, where the path
+from the partition's clk pin to that output took 214.3 ps without derates
+and 203.6 ps with the early derate of 0.95. Read through the view, with the
+top's early derate, that path launches 13.8 ps later than in flat timing,
+which makes hold after a partition's output look that much easier: the top
+read +12.3 ps of hold at u_gather.slot_data_q[25] where flat timing read
+-1.4 ps. The top's last stage times hold with the partitions' arcs derated
+early by 0.89 in place of 0.95, which gave the flat figures within 0.1 ps
+on that path and its two neighbours, and repairs hold to 5 ps under it
+(flow/lnb_top/hold.tcl). The top's own views come from the same command and
+were not measured this way: a chip that times hold after lnb_top's outputs
+through them should allow for the same effect, about 6% of the arc.
 
 The partition's views are written for an input slew budget of 100 ps: every
 input pin other than clk carries max_transition 100 ps, so that the top's
@@ -384,15 +398,15 @@ per 128x64).
 
 Scan uses mux-D flops in 27 chains of one clock domain each, stitched by
 location. Chain k runs from scan_in[k] to scan_out[k], and the chains are
-assigned as the following table shows. The lengths are those of run
-checks-1, on the routed partition and on the top's chains of top-route-2.
+assigned as the following table shows. The lengths are those of the scan
+shift check of run signoff-15, on the routed partition and top.
 
 ===========  ========  =====  =============================  ================
 Bits         Level     Clock  Chains                         Flops per chain
 ===========  ========  =====  =============================  ================
 [4p+3:4p]    lnb_part  clk    four chains of partition p     1,383 to 1,384
 [24], [25]   lnb_top   clk    the top's clk flops            2,777 each
-[26]         lnb_top   hclk   the AHB-Lite slave and bridge  77
+[26]         lnb_top   hclk   the AHB-Lite slave and bridge  79
 ===========  ========  =====  =============================  ================
 
 In shift, scan_en and test_mode are held at 1 and both clocks run at 10 ns.

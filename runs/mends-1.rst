@@ -104,7 +104,7 @@ each cycle of a transfer, pass.
 make bench and the same at 7 and 8 partitions, each with the random-start
 reset runs of seeds 4, 8, 9 and 16, passed on the mended tree. The four-state
 check passed on the RTL. The layout and sign-off of both levels are
-recorded in signoff-14.
+recorded in signoff-14 and signoff-15.
 
 5. Weaknesses
 -------------

@@ -436,6 +436,30 @@ A dash means the stage was not reached.
      - \-
      - \-
      - \-
+   * - signoff-14
+     - both
+     - 7e7fbb1, make signoff; the partition built before it on the same
+       stage inputs
+     - GDS, whole sign-off at both levels (SIGNOFF PASS at both); flat
+       timing fails by 1.4 ps of hold at FF, the hand-off did not end
+     - +4.6
+     - 0
+     - +9.4 (FF); -1.4 (FF, flat)
+     - 0
+     - 0
+     - 4,886
+   * - signoff-15
+     - both
+     - ebc93c8, make signoff in signoff-14's build folder; the top from its
+       new hold stage on
+     - GDS, whole sign-off at both levels (SIGNOFF PASS at both); every
+       own check passes in the run
+     - +4.1
+     - 0
+     - +9.4 (FF); +7.1 (FF, flat)
+     - 0
+     - 0
+     - 4,886
 
 Records of the runs are in the files beside this table. The sign-off runs
 of both levels are recorded in signoff-1.rst and signoff-2.rst, the
@@ -462,4 +486,6 @@ signoff-11.rst, and the eighth, whose top was continued from its fix
 stage, in signoff-12.rst, and the trace of the top's insertion delay and
 hold buffers in top-clock-3.rst, and the ninth closing run, end to end,
 in signoff-13.rst, and the three RTL mends after the freeze with their
-tests in mends-1.rst.
+tests in mends-1.rst, and the first layout of the mended RTL in
+signoff-14.rst, and the top's hold stage after a partition's outputs with
+both levels' sign-off in signoff-15.rst.

@@ -10,9 +10,9 @@ later. FP32 gamma and beta gradient partials are kept over a step and
 drained at its end. It is hardened as two levels: the partition lnb_part
 (six copies) and the top lnb_top.
 
-![Routed top lnb_top with six partitions (run signoff-13)](runs/signoff-13.png)
+![Routed top lnb_top with six partitions (run signoff-15)](runs/signoff-15.png)
 
-The routed top of run signoff-13: six partitions in two rows of three, the
+The routed top of run signoff-15: six partitions in two rows of three, the
 stream pipeline and the clock trunk in the south strip, AHB-Lite and the
 resets in the west band, clk at the south end of the west edge.
 
@@ -22,61 +22,62 @@ Release 1.0 is declared from the closing run release-1, a `make signoff`
 from an empty build folder (runs/release-1.rst). The released databases,
 GDS and views are release-1's, whose top did not pass sign-off.
 
-The latest run is the closing run signoff-13 (runs/signoff-13.rst): `make
-signoff` from an empty build folder at commit 7085ca9, end to end through
-both levels' layout and sign-off. The partition reads SIGNOFF PASS (27
-checks; 28 with --release) and the top SIGNOFF PASS (28 checks), with the
-figures of signoff-12. Scan shift, four-state, flat timing, clock slew and
-the hand-off pass in the run (10 steps of 10, 5 h 47 min).
+The latest run is signoff-15 (runs/signoff-15.rst): `make signoff` at
+commit ebc93c8 in the build folder of signoff-14, on the RTL mended in run
+mends-1. Every stage up to the top's fix stage was current by content; the
+run made the top's hold stage (5_5_hold), its final database and GDS, both
+sign-off runs, the own checks and the hand-off. The partition reads SIGNOFF
+PASS (28 checks) and the top SIGNOFF PASS (29 checks). Flat timing, scan
+shift, four-state and clock slew pass in the run, and so does the hand-off.
 
-The latest run is signoff-12 (runs/signoff-12.rst): `make signoff` from an
-empty build folder at commit 8120cfa, whose top stopped at the fix stage on
-a 0.4 ps hold miss, continued from that stage at commit ff6a3f9 in the same
-build folder. The partition reads SIGNOFF PASS (27 checks; 28 with
---release) and the top SIGNOFF PASS (28 checks). The project's flat timing
-check passes (+6.1 ps of setup at SS, +4.8 ps of hold at FF), as do scan
-shift, four-state and clock slew. The partition's timing views carry the
-derates that write_timing_model leaves out, which is what made
-signoff-11's flat timing fail by 2.9 ps; since commit a0866fc the top's
-views carry them too. signoff-12 is not one end-to-end run, and the
-hand-off and the top's release bars were not run on it.
+Before it, signoff-14 (runs/signoff-14.rst) laid both levels out from
+synthesis on the mended RTL at commit 7e7fbb1 and read SIGNOFF PASS at
+both; its flat timing failed by 1.4 ps of hold at FF after a partition's
+output, which the top's stage 5_5_hold now repairs, and its hand-off did
+not end. The last run end to end from an empty build folder is signoff-13
+(runs/signoff-13.rst, commit 7085ca9, the RTL before the mends): SIGNOFF
+PASS at both levels and 10 steps of 10 in 5 h 47 min.
 
-Before it, the closing run signoff-11 (runs/signoff-11.rst), at commit
-e247422, read SIGNOFF PASS at both levels with flat timing failing by 2.9 ps.
-
-The RTL is frozen (Specification, section 17); the assertions' reset
-guards changed after the freeze, with no logic behind them.
+The RTL is frozen (Specification, section 17). Three defects were mended
+after the freeze, each with a bench test that fails before the mend and
+passes after it (run mends-1, commit 90ec6c6): a row of an odd slot count
+took S + 1 cycles, a transfer right after hresetn could take the answer of
+a handshake that the reset had cut, and the hclk logic sampled the core
+reset's asynchronous assertion as data. Both levels were laid out again
+from synthesis on the mended RTL; no ECO script or metal patch was written
+for the mends, so none is kept, and the top's last timing repairs are the
+flow stages 5_3_eco, 5_4_fix and 5_5_hold. The assertions' reset guards
+also changed after the freeze, with no logic behind them.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 27 checks; 28 with --release | signoff-13 |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 28 checks | signoff-12, signoff-13 |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks | signoff-14, signoff-15 |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks | signoff-15 |
 | Sign-off, top, released | SIGNOFF PASS | SIGNOFF FAIL: 20 checks pass; electrical (1 pin), routing (2 nets on M8), IR (tool model) | release-1 |
-| Setup at SS | 0 ps | +25.0 ps (partition), +5.2 ps (top) | signoff-12, signoff-13 |
-| Hold | 0 ps | +6.1 ps (partition); top +19.7 ps at SS, +10.0 ps at TT, +9.4 ps at FF | signoff-12 |
-| Clock-pin slew at TT | at most 60 ps | 58.0 ps (partition, signoff-11; the same routed partition in signoff-12), 46.4 ps (top) | signoff-11, signoff-12 |
-| Port-register skew | 5% of the period (47 ps) | 34.5 ps (partition, signoff-11); top 23.3 ps at SS, 27.2 ps at TT, 29.2 ps at FF | signoff-11, signoff-12 |
-| Top register clock arrival at SS | (design aim about 500 ps) | 694.5 ps (mean; 527.7 ps at TT, 429.9 ps at FF) | signoff-12 |
-| Slew at SS | at most 320 ps | 0 pins over at both levels | signoff-12 |
-| Slew at a partition input | at most 100 ps (the partition's views) | within 100 ps at every input (worst 94.4 ps, g_part[5]'s col_data[43]) | signoff-12 |
-| Static IR drop | 1.5% per level | 0.95% (partition, signoff-11); 0.84% of VDD and 0.80% of VSS (top) | signoff-11, signoff-12 |
-| Off-list instances | 0 | 0 at both levels | signoff-11 |
-| SLVT share, without fill, decap and taps | at most 28% | 9.72% (partition), 1.74% (top) | signoff-11 |
-| Partition utilization | 53% | 52.6% routed | signoff-4 |
+| Setup at SS | 0 ps | +20.5 ps (partition), +4.1 ps (top) | signoff-15 |
+| Hold | 0 ps | partition +36.9 ps at SS, +26.4 ps at TT, +12.1 ps at FF; top +18.0 ps at SS, +11.2 ps at TT, +9.4 ps at FF | signoff-15 |
+| Clock-pin slew at TT | at most 60 ps | 51.3 ps (partition; 58.3 ps in the flow's own routed report), 43.8 ps (top) | signoff-15 |
+| Port-register skew | 5% of the period (47 ps) | partition 40.6 ps at SS, 29.8 ps at TT, 23.6 ps at FF; top 30.4 ps at SS, 21.2 ps at TT, 25.4 ps at FF | signoff-15 |
+| Top register clock arrival at SS | (design aim about 500 ps) | 687.7 ps (mean of the port registers; 521.9 ps at TT, 424.5 ps at FF) | signoff-15 |
+| Slew at SS | at most 320 ps | 0 pins over at both levels | signoff-15 |
+| Slew at a partition input | at most 100 ps (the partition's views) | within 100 ps at every input (worst 98.9 ps, g_part[1]'s cst_data[7]) | signoff-15 |
+| Static IR drop | 1.5% per level | 0.95% of VDD and 0.91% of VSS (partition); 0.83% of VDD and 0.79% of VSS (top) | signoff-15 |
+| Off-list instances | 0 | 0 at both levels | signoff-14 (partition), signoff-15 (top) |
+| SLVT share, without fill, decap and taps | at most 28% | 6.02% (partition), 0.98% (top) | signoff-14 (partition), signoff-15 (top) |
+| Partition utilization | 53% | 52.1% routed | signoff-14 |
 | Channels between partitions | at most 12 um | 11.988 um and 12.0 um | release-1 |
-| Power on the workload window | (reported) | 83.4 mW per partition, 516.6 mW for the top with six partitions | signoff-12 |
-| Cycles per row of 512 columns per partition | at most 512 | 512 | signoff-4, workload run |
-| Cycles per 512-column row | at most 86 | 86 at 6 partitions | signoff-4, short run |
-| Mutants caught | 26 of 30, 14 of 20 | 28 of 30 at both levels; control 15 of 20 (partition), 20 of 20 (top) | signoff-11 |
-| Coverage of lines and branches | 90% | 100% and 97.6% (partition), 99.6% and 98.5% (top) | signoff-11 |
-| Own checks | pass | flat timing (setup +6.1 ps at SS, hold +4.8 ps at FF), scan shift, four-state and clock slew pass in the run | signoff-13 |
+| Power on the workload window | (reported) | 82.8 mW per partition, 513.0 mW for the top with six partitions | signoff-15 |
+| Cycles per row of 512 columns per partition | at most 512 | 512 | signoff-15, workload run |
+| Cycles per 512-column row | at most 86 | 86 at 6 partitions | signoff-15, short run |
+| Cycles per 520-column row (odd slot count, S = 87) | at most 87 | 87 at 6 partitions (75 at 7, 65 at 8) | signoff-15, short run; mends-1 at 7 and 8 |
+| Mutants caught | 26 of 30, 14 of 20 | 28 of 30 at both levels; control 14 of 20 (partition), 19 of 20 (top) | signoff-15 |
+| Coverage of lines and branches | 90% | 100% and 97.4% (partition), 99.6% and 98.4% (top) | signoff-15 |
+| Own checks | pass | flat timing (setup +7.1 ps at SS, hold +7.1 ps at FF), scan shift, four-state and clock slew pass in the run | signoff-15 |
 
-The figures above are from signoff-12 (partition at commit 8120cfa, the
-top's last stages at ff6a3f9), from the closing run signoff-11 at commit
-e247422, from signoff-4 at commit b965a62 and from the closing run
-release-1 at commit ee20c53 where a row names them. The partition's figures
-are those of signoff-4 to signoff-12; signoff-12 changed only its timing
-views.
+The figures above are from signoff-15 at commit ebc93c8, whose partition
+was built in signoff-14 from commit 90ec6c6 on (the later commits of that
+build changed no stage input), and from release-1 at commit ee20c53 where
+a row names it.
 
 The partition count is 6, the count nearest the planned chip size at the
 measured partition size (run synth-1): 42 SRAM macros, rows of 512 to 3,072
@@ -84,7 +85,7 @@ columns.
 
 ## Open items
 
-No sign-off check of either level is open in signoff-12 or signoff-13, and
+No sign-off check of either level is open in signoff-15, and
 signoff/pending is gone. These misses, weaknesses and aims stand:
 
 - The ECO's rounds route every net again, and setup moved by 22 ps between
@@ -99,13 +100,34 @@ signoff/pending is gone. These misses, weaknesses and aims stand:
   M6 short markers against partition obstructions; sign-off's own routing
   and DRC checks passed on those final databases. In signoff-11 every
   router report of the top is empty.
-- Thin margins: the top's setup slack is +5.2 ps at SS (signoff-12), and
-  the partition's register clock-pin slew is 58.0 ps against 60 ps. The
-  58.0 ps are 7 registers of one leaf that the partition's tree builder
-  made across 25 um, its far branch on M2 and M3; every other register pin
-  reads 40 ps or less (traced on signoff-4's database, see its run
-  record). The top's port-register skew was 45.3 ps against 47.15 ps in
-  signoff-11 and 23.3 ps at SS (29.2 ps at FF) in signoff-12.
+- The partition's fast timing view gives each output a clock-to-output
+  arc that holds about the late derate, so the top's stages and its
+  sign-off read hold after a partition's output up to 13.8 ps too easy
+  (signoff-14: +12.3 ps by the views at u_gather.slot_data_q[25], -1.4 ps
+  in flat timing). The top's stage 5_5_hold times hold with the
+  partitions' arcs derated early by 0.89, a figure fitted on the three
+  closest such paths of signoff-14, and repairs to 5 ps under it; elsewhere
+  only flat timing judges these paths. The top's own views come from the
+  same command and were not measured for the same effect (Integration
+  notes, section 3).
+- The hresetn test of the bench catches the cut-handshake defect only
+  while the clk side is still storing the cut GAMMA_DATA write, so for a
+  reset first sampled low at the third to fifth hclk edge after the write's
+  address phase (run mends-1). A request cut by hresetn stays up until its
+  acknowledge or rst_n, so a clk side that never answers (clk stopped)
+  holds the bridge through any number of fabric resets until rst_n.
+- Zero-delay simulation cannot fail on the core reset sampled as data, so
+  its mend is shown only by the walk over the synthesized top netlist in
+  run mends-1 (43 hclk flops fed by the synchronizer before, 1 after). The
+  walk's script is not part of the project, and no check of the project
+  repeats it.
+- Thin margins: the top's setup slack is +4.1 ps at SS (signoff-15), and
+  the partition's register clock-pin slew is 58.3 ps against 60 ps in the
+  flow's own routed report (51.3 ps by sign-off). On signoff-4's
+  database the worst, 58.0 ps, were 7 registers of one leaf that the
+  partition's tree builder made across 25 um, its far branch on M2 and M3,
+  and every other register pin read 40 ps or less (see its run record). The top's port-register skew was 45.3 ps against 47.15 ps in
+  signoff-11 and 30.4 ps at SS in signoff-15.
 - The ECO leaves a hold endpoint alone when its setup slack is under 25 ps
   for each delay buffer that it wants, plus 10 ps (signoff-12:
   u_drain.u_fifo.read_ptr[3] at -0.4 ps of hold at FF). The fix stage then
@@ -145,8 +167,8 @@ signoff/pending is gone. These misses, weaknesses and aims stand:
   repair (RSZ-3006), and an estimate by hand shows the trunk's buffer
   pitch close to the best for its wire (same run).
 - The top's flow does not stop on violations that the detailed router
-  leaves (it writes them to 5_2_route_drc.rpt, 5_3_eco_drc.rpt and
-  5_4_fix_drc.rpt); sign-off finds them (signoff-5).
+  leaves (it writes them to 5_2_route_drc.rpt, 5_3_eco_drc.rpt,
+  5_4_fix_drc.rpt and 5_5_hold_drc.rpt); sign-off finds them (signoff-5).
 - Mutation survivors without a port-visible effect are listed in
   run mutants-3, with the reason for each.
 - The cause of an old drain failure at 8/9 rate with an 8-entry FIFO is not
