@@ -72,7 +72,7 @@ also changed after the freeze, with no logic behind them.
 | Cycles per 520-column row (odd slot count, S = 87) | at most 87 | 87 at 6 partitions (75 at 7, 65 at 8) | signoff-15, short run; mends-1 at 7 and 8 |
 | Mutants caught | 26 of 30, 14 of 20 | 28 of 30 at both levels; control 14 of 20 (partition), 19 of 20 (top) | signoff-15 |
 | Coverage of lines and branches | 90% | 100% and 97.4% (partition), 99.6% and 98.4% (top) | signoff-15 |
-| Own checks | pass | flat timing (setup +7.1 ps at SS, hold +7.1 ps at FF), scan shift, four-state and clock slew pass in the run | signoff-15 |
+| Own checks | pass | flat timing (setup +7.1 ps at SS, hold +7.1 ps at FF), scan shift and four-state pass in the run; clock slew passes with nothing to measure, since no SDC sets a clock-path max transition (sign-off's own clock-pin slew is the row above) | signoff-15 |
 
 The figures above are from signoff-15 at commit ebc93c8, whose partition
 was built in signoff-14 from commit 90ec6c6 on (the later commits of that
