@@ -490,8 +490,11 @@ given in Harpalyke-LNB interface, sections 3 to 7.
 13. Open items
 -------------------------
 
-The top is not signed off, and its misses are kept in the sign-off pending
-list. Its timing views are written from the routed top as it stands, so they
-carry its clock-to-output and setup figures, misses included. At six
+Both levels read SIGNOFF PASS in run signoff-15 and no sign-off check is
+pending; a hand-off made from that run's build carries its views. The views
+of release 1.0 are those of run release-1, whose top did not pass sign-off
+(one pin over the slew limit, two nets with wires on M8, and the IR check),
+and they carry that top's figures, misses included. The timing views'
+clock-to-output arcs hold about the late derate (section 3). At six
 partitions a 512-column row takes 86 cycles against the goal of 64, which
 only eight partitions meet.
